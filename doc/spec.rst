@@ -1,0 +1,627 @@
+=======================
+Ivory-SCH Specification
+=======================
+
+1. Design
+=========
+
+Ivory-SCH is the transmit bandwidth-guarantee scheduler of one 400 Gb/s NIC
+port. It takes enqueues of byte counts from the host queue manager, keeps the
+backlog, guaranteed credit and surplus deficit of each tenant in eight SRAM
+banks, and issues one grant per cycle to the DMA descriptor fetch engine.
+Guaranteed picks win over surplus picks, and surplus bandwidth is shared by
+weighted round robin on deficit. The ports, handshakes and register map are
+given in the interface document.
+
+The block is closed flat as the level ``ivory_sch`` on ASAP7, at 800 MHz on
+``clk_core`` under the long-life derates. The register port runs on
+``clk_reg`` at 100 MHz, asynchronous to ``clk_core``.
+
+The block is built from the units below. The cell counts are first estimates
+for 1,024 tenants, before scan and repair.
+
+=================================  =============================================  =======
+Module                             Function                                       Cells
+=================================  =============================================  =======
+``ivory_sch``                      top, reset synchronizers, unit instances       200
+``enq_ingress``                    two-entry ingress buffer, head to its bank     300
+``bank_pipe`` (8)                  arbitration, read, forwarding, modify,         9,000
+                                   write-back, bitmap update
+``tenant_ram`` (8)                 wrapper of one 128 x 64 1R1W SRAM macro        0
+``elig_bitmap``                    guaranteed and surplus bitmaps                 10,000
+``pick_tree``, ``ffs32``           two-stage find-first-set, rotating pointers    16,000
+``grant_queue``                    grant FIFO, pick credit, grant port            800
+``replenish``                      epoch timer, sweeps, rate-class table          9,500
+``reg_bridge``                     ``clk_reg`` side of the register port          300
+``reg_block``                      register map, counters, tenant access          3,000
+``sync_2ff``, ``reset_sync``,      synchronizer and clock-gate wrappers           600
+``clock_gate``
+=================================  =============================================  =======
+
+The parameter ``TENANTS`` sets the number of tenants, from 512 to 1,024 with a
+default of 1,024. It sets the bitmap width, the pick-tree groups and the rows
+swept (``ROWS`` = ``TENANTS`` / 8, which is 128 at the default). Tenant ``t``
+lives in bank ``t[2:0]`` at row ``t[9:3]``, so consecutive tenants fall in
+different banks. The macros stay 128 x 64 at any setting, and rows at or
+above ``ROWS`` are unused.
+
+2. Tenant state
+===============
+
+Each tenant has one 64-bit word, laid out as follows.
+
+==============  =======  ====================================================
+Field           Bits     Meaning
+==============  =======  ====================================================
+``backlog``     [23:0]   bytes waiting, 0 to 16,777,215
+``credit``      [40:24]  guaranteed credit in bytes, two's complement,
+                         -65,536 to 65,535
+``deficit``     [53:41]  surplus allowance carried between visits, 0 to 4,095
+``weight``      [58:54]  surplus weight, 0 to 31, where 0 gives no surplus
+``rate_class``  [63:59]  row of the rate-class table, 0 to 31
+==============  =======  ====================================================
+
+The init sweep writes each word with ``weight`` = 1 and all other fields 0,
+so a tenant that was never configured receives an equal surplus share.
+
+A tenant is guaranteed-eligible when ``backlog`` > 0 and ``credit`` > 0, taken
+as signed. It is surplus-eligible when ``backlog`` > 0 and ``weight`` > 0. A
+tenant is eligible when it is either.
+
+3. Operations
+=============
+
+A change of a tenant word is an operation in the tenant's bank, which reads
+the word, computes a new one and writes it back. The operations compute
+the following, where ``shift`` is the SURPLUS_SHIFT register and ``increment``
+and ``cap`` are the entry of the word's ``rate_class`` in the rate-class table.
+
+=================  ===========================================================
+Operation          New word
+=================  ===========================================================
+guaranteed grant   size = min(backlog, 4096) if credit > 0, else 0.
+                   backlog -= size, credit -= size.
+surplus grant      allowance = deficit + (weight << shift).
+                   size = min(backlog, 4096, allowance).
+                   backlog -= size, deficit = min(allowance - size, 4095).
+enqueue            backlog = min(backlog + bytes, 16,777,215).
+sweep visit        If credit < cap, credit = min(credit + increment, cap).
+                   ``credit`` is signed, ``increment`` and ``cap`` unsigned.
+register read      unchanged, and the word is returned to the register block
+weight write       weight = data[4:0]
+class write        rate_class = data[4:0]
+credit write       credit = data[16:0]
+deficit write      deficit = min(data[12:0], 4095)
+=================  ===========================================================
+
+A guaranteed grant may take ``credit`` below zero, by up to 4,095 bytes, and
+the sweep repays it. Note that the sweep never raises ``credit`` above the cap
+of the tenant's class, and a credit write can set any value.
+
+A grant whose size comes out as 0 is dropped. Nothing is offered at the grant
+port, DROP_COUNT is incremented, the grant's queue entry is released, and the
+word and its bitmap bits are written back as for any grant. Because a pick
+needs the matching bitmap bit, a size of 0 arises only from a register write
+that changes the word after the pick has read that bit.
+
+An enqueue whose sum exceeds 16,777,215 saturates ``backlog`` at that value,
+sets ``ERROR.saturated``, loads the tenant into ERROR[25:16] if the bit was
+clear, and increments SAT_COUNT. The queue manager bounds its outstanding bytes
+per tenant to avoid it, as the integration notes state.
+
+A surplus grant is one visit of the surplus round robin. Each backlogged,
+surplus-eligible tenant is visited once per pass of the surplus pointer,
+unless it is in flight when the pointer passes it, and receives ``weight << shift`` bytes per visit, plus any carried deficit, so
+tenants whose backlogs cover their allowances share surplus bytes in the ratio
+of their weights. With ``shift`` at most 7, 31 << ``shift`` stays within 4,096,
+so a visit of the heaviest tenant fits one grant.
+
+4. Pick
+=======
+
+4.1 Bitmaps
+-----------
+
+``elig_bitmap`` holds two bitmaps in flops, G (guaranteed) and S (surplus),
+with one bit per tenant. Both reset to 0. The write-back of each operation sends
+both bits of its tenant from the final word. Each bit is written only by the
+tenant's own bank. The pick clears both bits of its winner at the edge after
+the winner is registered, and this clear wins over a bank update of the same
+bit at the same edge. The clock of each group of 32 tenants, covering both
+bitmaps, runs through one clock gate.
+
+4.2 Pick stages
+---------------
+
+The pick has two registered stages. Each bitmap has a rotating pointer, and
+after a pick from a bitmap its pointer moves to the winner plus 1, modulo
+``TENANTS``.
+
+P1
+  reads the bitmap flops, masks the winner registered at the start of its
+  cycle and the tenants of held banks (section 5.3), and registers, for each
+  group of 32 tenants and each bitmap, the first and the second eligible tenant
+  in round-robin order from the bitmap's pointer. It also registers the pointer
+  values it used.
+
+P2
+  masks the winner registered at the start of its cycle, replacing that first
+  candidate by the second, masks held banks again, and chooses among the 32
+  groups in round-robin order from P1's pointer. It takes the guaranteed winner
+  when there is one, else the surplus winner, and registers a valid flag, the
+  winner's tenant and whether it is guaranteed.
+
+A pick is made only while CONTROL.sched_enable is 1, the init sweep has ended
+and the grant queue has a free entry (section 6). The round-robin order starts
+at the pointer as P1 read it, which can be one pick old.
+
+4.3 Grants in flight
+--------------------
+
+A tenant is in flight from the edge at which it is registered as winner until
+its grant's write-back lands. Between the pick and the pick clear, the P1 and
+P2 masks keep it out, and after the pick clear its bits stay 0. Any other
+operation on the tenant that writes back while the grant is in flight may clear
+its bits but never set them. The bank therefore sends both bits as 0 when the
+tenant matches the registered pick winner or a grant operation of the same row
+in the bank's stages behind B3. The grant's own write-back sets both bits from
+its final word. No tenant ever has two grants in flight.
+
+5. Bank pipeline
+================
+
+5.1 Stages
+----------
+
+Each bank starts at most one operation per cycle. Its write port follows its
+read port three cycles later, so one arbitration per bank serves both ports.
+Each bank pipeline has four stages, where edge ``r`` is the edge at which the
+SRAM captures the read address.
+
+=====  ==========  ==========================================================
+Stage  Ends at     Work
+=====  ==========  ==========================================================
+B0     edge r      arbitration, read address to the SRAM
+B1     edge r+1    read word registered, forwarded from older operations
+B2     edge r+2    forwarding from the operation one older, field-write merge,
+                   new word computed and registered
+B3     edge r+3    write port captures the word, bitmap update and grant result
+                   registered
+=====  ==========  ==========================================================
+
+5.2 Forwarding
+--------------
+
+B1 and B2 forward from the three older operations of the same bank whose
+writes land at or after their read, matched by row, and the youngest match
+wins. The SRAM model returns unknown data for a read of a row that is written
+at the same edge, so a missing forward shows as X in simulation. A register
+field write changes only its own field, merged in B2 into the forwarded word.
+
+5.3 Arbitration and bank hold
+-----------------------------
+
+B0 chooses one requester per bank in the fixed priority below.
+
+========  ==================================================================
+Priority  Requester
+========  ==================================================================
+1         grant, when the registered pick winner is in this bank
+2         sweep visit that is urgent (section 7)
+3         register tenant access that is urgent, having waited 32 cycles
+4         enqueue at the head of ``enq_ingress``, when its tenant is in this
+          bank
+5         register tenant access
+6         sweep visit
+========  ==================================================================
+
+A grant always wins its bank, so a burst of picks in one bank could hold off
+the other requesters for as long as its tenants stay eligible. To avoid that,
+each bank has a hold, which is raised while its enqueue head has been refused at
+least once, while its sweep is urgent, or while its register access is urgent.
+While a bank's hold is high, P2 picks no tenant of that bank, so the bank's
+next slot goes to the held requester. During the init sweep no operation is
+taken.
+
+6. Grant queue
+==============
+
+``grant_queue`` holds 8 entries, including the output register that drives the
+grant port. A grant result from B3 enters the queue at once, and grants leave
+in pick order. The queue counts free entries, from 8 at reset. A pick claims
+one entry, and an entry is released when its grant is taken at the port or
+dropped. A pick needs an entry that is neither queued nor claimed by a grant
+in flight, so the queue never overflows.
+
+7. Replenish
+============
+
+The epoch timer counts ``clk_core`` cycles. Its length is EPOCH_LEN, and at
+each epoch start the sweep of each bank restarts at row 0. Each sweep visits
+rows 0 to ``ROWS`` - 1 once per epoch, in the slots that grants, enqueues and
+register accesses leave free, and adds the class increment to ``credit``.
+
+The rate-class table has 32 entries, each a 16-bit increment and a 16-bit cap
+in bytes, held in flops behind clock gates. It has one read port per bank,
+indexed by the word's ``rate_class`` in B2, and one for register reads. At the
+default epoch length, an increment of 1 byte per epoch is 12.5 Mb/s, and
+400 Gb/s takes 32,000 bytes per epoch. With the table at its reset value no
+tenant receives credit, so all traffic is surplus until the table is written.
+
+A pace counter shared by the banks advances ``ROWS`` times per epoch. Each cycle
+it adds ``ROWS`` to an accumulator, and when the accumulator reaches EPOCH_LEN
+it subtracts EPOCH_LEN and advances the pace row by one. Both restart at 0 at
+each epoch start. A bank's sweep is
+urgent while its pass is not done and the pace row exceeds its sweep row by
+more than 2. A pass that has not ended when the next epoch starts counts one
+overrun in OVERRUN_COUNT, stays urgent until it ends, and is followed at once
+by the next pass from row 0. A pass that crosses more than one epoch start
+counts one overrun at each, and the missed restarts collapse into one. The
+lower limit of EPOCH_LEN is derived in section 12.5.
+
+8. Init sweep
+=============
+
+After the core domain leaves reset, the init sweep writes the reset word to all
+128 rows of all banks in parallel, one row per cycle, in the 128 cycles that
+follow the release edge. It ends at most 130 edges after the release edge, when
+STATUS.init_done is set. Until then ``enq_ready`` is low, no pick is made, and
+register tenant accesses wait.
+
+9. Register access
+==================
+
+``reg_bridge`` registers a request in the ``clk_reg`` domain and raises a
+request flag, which passes through ``sync_2ff`` into ``clk_core``.
+``reg_block`` performs the access, holds read data in a ``clk_core`` register
+and raises an acknowledge flag, which passes through ``sync_2ff`` into
+``clk_reg``. Address, write data and read data cross as held data qualified by
+these flags, in flops without reset. The bridge lowers its request flag once it
+sees the acknowledge, and holds ``reg_ack`` high until ``reg_req`` falls. It
+raises a new request flag only once the synchronized acknowledge is low.
+
+A tenant access is an operation in the tenant's bank (section 3). It enters
+the bank arbitration at priority 5 and is promoted to priority 3 as section
+5.3 states. It is acknowledged once its operation has passed B2, and a
+read returns the word registered at B2.
+
+10. Resets
+==========
+
+10.1 Reset synchronizers
+------------------------
+
+Every functional flop has a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Each reset input passes its own ``reset_sync``, which has
+two of the kit's DFFASRHQNx1 flops, cleared by the input so that they catch
+even a pulse shorter than a clock period, and one output flop. The output flop
+drives the domain reset, which therefore changes only at clock edges of its own
+domain, as follows.
+
+===========================  ================================================
+Event                        Domain reset
+===========================  ================================================
+reset input falls            asserted at the 1st edge after the fall
+reset input rises            released at the 3rd edge after the rise
+pulse shorter than a cycle   asserted at the next edge, held for 2 cycles
+``test_mode`` = 1            follows the reset input directly
+===========================  ================================================
+
+The three synchronizer flops are on no scan chain. The domain reset gates
+``enq_ready`` and ``grant_valid`` in the core domain and ``reg_ack`` in the
+register domain, and it is ORed into every clock-gate enable, so that the
+synchronous reset reaches gated registers.
+
+10.2 Transfers at the reset edge
+--------------------------------
+
+The ports stop at the same clock edge as the synchronously reset logic. A
+transfer that completes at the first edge after a reset input falls is taken by
+the port, and the state that holds it is cleared at the next edge, so the
+transfer is lost. No transfer completes at a later edge until the domain is
+released, and, for the enqueue port, until the init sweep ends. The outcome at
+each port is listed in the interface document, section 6.
+
+10.3 Core reset alone
+---------------------
+
+``rst_core_n`` resets the whole ``clk_core`` domain: the ingress buffer, the
+bank pipelines, the bitmaps and pick, the grant queue, the replenish state and
+rate-class table, and the registers and counters of ``reg_block``. The init
+sweep then rewrites all tenant words, so backlogs, credits and configuration
+are lost, together with the grants queued or in flight. The ``clk_reg`` domain
+is not reset and keeps a pending request, which the core performs after its
+reset on the reset state, and, for a tenant access, after the init sweep.
+
+10.4 Register reset alone
+-------------------------
+
+``rst_reg_n`` resets ``reg_bridge``, so ``reg_ack`` falls and the bridge drops
+its request flag. The register-domain reset is synchronized into ``clk_core``,
+where ``reg_block`` abandons an access that is queued or not yet acknowledged
+and clears its acknowledge flag. A tenant operation already in its bank
+completes there but is not acknowledged. The core domain keeps scheduling, and
+its registers keep their values. The next request after the reset is a new
+access.
+
+11. Clock gating and scan
+=========================
+
+``clock_gate`` wraps the kit's ICGx1 cell, with its enable ORed with the domain
+reset and its ``SE`` driven by ``scan_en``. A register group of 8 or more
+flops that has an enable is clocked through a clock gate, and narrower groups
+use a hold multiplexer. The register ports (``enq_ready``, the ingress head,
+the grant output register, ``reg_ack`` and ``reg_rdata``) and the SRAM clocks
+stay on ungated clocks.
+
+All functional flops are scan flops (SDFHx, which has only QN). The flow swaps
+and stitches them with its own script, into eight ``clk_core`` chains balanced
+by placement and one ``clk_reg`` chain, which needs no lock-up latch.
+
+12. Derived bounds
+==================
+
+12.1 Enqueue to first grant
+---------------------------
+
+The latency is counted from the edge at which the enqueue transfers (edge 0)
+to the edge at which its first grant transfers. It applies to an idle tenant
+(``backlog`` 0, no grant in flight) that is eligible once the bytes are added,
+with no other operation in its bank, no other tenant eligible and
+``grant_ready`` high.
+
+====  ==================================  ====================================
+Edge  Enqueue                             Grant
+====  ==================================  ====================================
+0     ingress register
+1     B0, read address captured
+2     B1
+3     B2, backlog added
+4     B3, bitmap bit set
+5                                         P1
+6                                         P2, winner registered
+7                                         B0, read address captured
+8                                         B1
+9                                         B2, size and deductions
+10                                        B3, output register, ``grant_valid``
+11                                        grant transfers
+====  ==================================  ====================================
+
+The latency is 11 cycles, against the bound of 13. The testbench reports it as
+``FIGURE first_grant_cycles`` from its latency run. Two cycles remain for route
+registers, if placed timing needs them between the west edge, the banks, the
+centre and the east edge, and no other stage may be added.
+
+12.2 Grant loop and issue rate
+------------------------------
+
+A tenant picked at edge ``e`` writes back at ``e`` + 4, reaches P1 at
+``e`` + 5 and can be picked again at ``e`` + 6. The loop is 6 cycles, so at
+most 6 tenants are in flight, and at each pick the 5 previous winners are
+masked. A pick is therefore made at every edge while at least 6 tenants are
+eligible, a queue entry is free, and no bank hold removes every eligible tenant
+that is not in flight.
+
+The issue rate is the number of grants transferred over the number of cycles
+in which at least 8 tenants are eligible and ``grant_ready`` is high. It is 1.0,
+and the testbench reports it as ``FIGURE grant_rate`` from its workload run.
+A bank hold removes only its own bank's tenants from the pick, so a pick slot
+is lost only when all eligible tenants that are not in flight lie in held
+banks. The workload spreads its tenants over the banks for that reason.
+
+12.3 Grant-queue depth
+----------------------
+
+An entry claimed by the pick at edge ``e`` is released by the grant transfer at
+``e`` + 5 at the earliest. The free count and its registered check take the
+release at that same edge, so the entry can be claimed again by the pick at
+``e`` + 6. The check keeps one entry back for the pick registered at the edge
+at which it is made, because that pick is counted one cycle later. The span
+from a pick to the reuse of its entry is therefore 6 cycles, and one pick per
+cycle needs 6 entries. The depth is one more than the span and at least 8, so
+up to two cycles of ``grant_ready`` low in a stream cost no pick. A route
+register added to the loop lengthens the span by one.
+
+12.4 Enqueue wait
+-----------------
+
+An enqueue head that its bank refuses raises that bank's hold from the next
+cycle. P2 then registers no winner in the bank, so only the winner registered
+in the refusal cycle can still take a slot, and grants take at most 2 slots. An
+urgent register access takes at most 1, because the port has one access
+outstanding and promotion needs 32 cycles.
+
+After those first two slots, only an urgent sweep and an urgent register access
+can refuse the enqueue. At the default epoch length the pace advances every 4
+cycles. Sweep urgency is registered, so it takes effect one cycle after the lag
+reaches 3 rows. The urgent sweep loses at most one slot to a grant already
+picked and then takes one slot, so its lag never exceeds 3. It takes single slots at least 3 cycles apart, except at an epoch
+start, where a late pass takes a run of at most 3 slots and the new pass starts
+with a lag of at most 1. The longest run of refusals after the first two slots
+is therefore the 3 slots of a late pass and the register access.
+
+An enqueue thus loses at most 2 + 3 + 1 = 6 slots, and enters B0 at most 6
+cycles after it is first refused. The bound holds for any EPOCH_LEN of at
+least 3 x ``ROWS``, where pace steps are at least 3 cycles apart. Closer pace
+steps give longer runs of urgent visits. Near the floor of ``ROWS`` + 8, an
+urgent stretch lasts until the pace has stood still for 2 cycles, and the wait
+grows to about 2 x EPOCH_LEN / (EPOCH_LEN - ``ROWS``) + 6 cycles, which is 40.
+
+12.5 Sweep completion
+---------------------
+
+While EPOCH_LEN is at least ``ROWS``, the pace advances at most one row per
+cycle. Urgency takes effect one cycle after the lag reaches 3, and the urgent
+sweep loses at most one slot to a grant already picked and then takes every
+slot, so its lag never exceeds 5 rows (3 at the default). A pass therefore ends
+at most 6 rows late, within 8 cycles of the next epoch start (3 rows and 5
+cycles at the default), and the next pass starts at once. No visit is ever lost, and each tenant is
+credited once per epoch. OVERRUN_COUNT counts these late passes, which occur
+only when a bank is kept busy through the end of an epoch.
+
+An urgent sweep gives the bank back only in cycles in which the pace stands
+still, and there are EPOCH_LEN - ``ROWS`` of them per epoch. The margin of 8
+keeps at least 8 per epoch, so that enqueues and register accesses are served
+in every epoch. Software must keep EPOCH_LEN at or above ``ROWS`` + 8, which is
+136 for 1,024 tenants.
+
+12.6 Register access time
+-------------------------
+
+The access time is counted from the rise of ``reg_req`` to the rise of
+``reg_ack``, outside resets and the init sweep, at the default epoch length.
+
+========================================================  ==========  ========
+Step                                                      clk_reg     clk_core
+========================================================  ==========  ========
+request sampled and registered in ``reg_bridge``          2
+request flag synchronized, access decoded                             4
+wait for the bank slot (32 + 1 grant + 3 sweep slots)                 36
+B0 to B2 and acknowledge flag                                         4
+acknowledge synchronized and ``reg_ack`` registered       4
+========================================================  ==========  ========
+
+This sums to 60 ns plus 44 core cycles (55 ns), so a tenant access completes
+within 12 ``clk_reg`` cycles. A direct register access skips the bank and
+completes within 7.
+
+13. Floorplan
+=============
+
+13.1 Die and regions
+--------------------
+
+The die is twice as wide as tall. The core is set from a utilization of 52%,
+taken as the synthesized standard-cell area plus the eight macros over the core
+area, and is fixed at RTL freeze. The first estimate follows.
+
+===============================  ==============
+Quantity                         Value
+===============================  ==============
+standard cells                   5,800 um^2
+macros, 8 x 8.36 x 33.6 um       2,247 um^2
+core at 52%                      15,475 um^2
+core, 2 : 1                      176 x 88 um
+===============================  ==============
+
+The core is divided into three regions from west to east. Each region's
+density, its standard-cell area over its row area, is at most 60% at the start
+of placement, since the whole-core figure hides a crowded centre. The outer
+regions are set by the macro pairs and the well-tap rule (section 13.2), and
+the centre takes the rest of the width.
+
+=======  =======  ==================================================  ========
+Region   Width    Contents                                            Density
+=======  =======  ==================================================  ========
+west     45 um    banks 0, 1, 4 and 5, ``enq_ingress``                29%
+centre   86 um    ``elig_bitmap`` and ``pick_tree`` as one block,     59%
+                  ``replenish``, ``reg_block``, ``reg_bridge``
+east     45 um    banks 2, 3, 6 and 7, ``grant_queue``                29%
+=======  =======  ==================================================  ========
+
+The centre density takes the first estimate of 4,440 um^2 for the centre units.
+The floorplan check measures the regions at global placement, and a centre
+above 60% is corrected by moving the region boundaries, not by the whole-core
+utilization.
+
+13.2 Macros and taps
+--------------------
+
+Each outer region has two macro pairs, one flush with the north core edge and
+one with the south. The macro at the outer end of a pair is flush with the
+west or east core edge. West macros are mirrored (MY) and east macros are not,
+so that every pin edge faces the centre. The bank logic of the outer macro sits
+in the gap between the two macros of its pair, and that of the inner macro in
+the rows in front of it.
+
+A row segment shorter than 14 um between macros gets no well tap. The gap
+between the two macros of a pair is therefore at least 14 um plus the row
+halos on both sides, so every row segment that holds cells has a tap. With a
+row halo of 2 um, each outer region needs the following width.
+
+===================================  ========
+Item                                 Width
+===================================  ========
+outer macro                          8.36 um
+halo, gap rows, halo                 18 um
+inner macro                          8.36 um
+halo and rows for the bank logic     10 um
+outer region                         about 45 um
+===================================  ========
+
+Between the north and south pairs, 88 - 2 x 33.6 = 20.8 um of height remains,
+and 16.8 um of rows after the halos, which is above 14 um. No row segment lies
+outside a macro on its north, south or outer side, because the macros are flush
+with those core edges.
+
+13.3 Pins and layers
+--------------------
+
+The enqueue pins are placed in the middle of the west edge, between the macro
+pairs, with ``enq_ingress`` behind them. The grant pins and ``grant_queue``
+are placed in the middle of the east edge, and the register pins and
+``reg_bridge`` in the middle of the north edge. Clocks, resets, ``test_mode``
+and scan are on the south edge.
+
+Signals route on M2 to M7. The power grid has its rails on M1 and M2 and its
+straps on M8 and M9. Any lower strap level that the via stacks or the SRAMs'
+M4 pins need is recorded with its reason in the power-grid script. Static IR
+drop is held within 2% per rail, taking 2 mW per SRAM with both ports active
+in every cycle.
+
+14. Clocking
+============
+
+The ``clk_core`` trunk runs from the south pin to a tap in the centre region
+and to one tap in each outer region, in the strip between its macro pairs.
+Every clock net that drives a buffer, an inverter or a clock gate is a trunk
+and routes on M6 and M7 only, with via stacks at its pins. Only nets that drive
+registers and SRAM clock pins alone may use lower layers. The trunk buffers are
+placed by script. The tree builder builds the leaves below the taps, with all
+gated nets named to it, and gated branches are then balanced against free ones.
+The SRAM clock pins join the register tree, and port registers stay on ungated
+leaves. The ``clk_reg`` trunk runs on M6 and M7 from the south pin to
+``reg_bridge`` and follows the same rules.
+
+The clock and slew targets are as follows. Skew and insertion delay are
+measured at every sink of ``clk_core``, including the SRAM clock pins.
+
+=====================  ==========
+Target                 Value
+=====================  ==========
+``clk_core`` skew      80 ps
+insertion delay        350 ps
+clock slew             60 ps
+data slew              120 ps
+=====================  ==========
+
+15. Timing budgets
+==================
+
+At the slow corner (SS, 0.63 V, 100 C) late cell delays are 11% longer, from
+5% OCV and 6% end of life, and clock paths take a 3% early derate for hold at
+both corners. The cycle is budgeted as follows.
+
+======================================================  ==========
+Item                                                    Budget
+======================================================  ==========
+clock period                                            1,250 ps
+setup uncertainty                                       -35 ps
+scan flop setup                                         -30 ps
+derate of the unshared clock path between regions       -46 ps
+remainder, derated                                      1,139 ps
+remainder, underated (/ 1.11)                           1,026 ps
+scan flop clock to QN (103 to 125 ps)                   -111 ps
+logic and wire per cycle, underated                     915 ps
+======================================================  ==========
+
+An SRAM read arrives about 255 ps after the clock, from 218 ps with 10% for
+its typical-only view and the end-of-life derate, so B1 has about 800 ps of
+underated logic and wire after it. Each pick stage is about 12 gate stages,
+which fits in RVT and LVT. SLVT is used only where a path needs it, within 35% of
+instances. Hold is checked at both corners with 8 ps of uncertainty, and the
+SRAM inputs need about 50 ps of hold.
+
+The port budgets leave about 550 ps from a west input pin to ``enq_ingress``
+and about 450 ps from ``grant_queue`` to an east output pin. The register port
+runs at 10 ns with 4 ns external on each side.
