@@ -22,7 +22,7 @@ package ivory_pkg;
   // Size limits
   localparam int GRANT_MAX   = 4096;
   localparam int DEFICIT_MAX = 4095;
-  localparam int BACKLOG_MAX = 24'hFF_FFFF;
+  localparam int BACKLOG_MAX = 32'h00FF_FFFF;
 
   // Register tenant access operations
   localparam logic [2:0] TN_READ    = 3'd0;
