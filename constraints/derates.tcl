@@ -20,10 +20,10 @@ if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
 }
 
 switch -regexp -- [string tolower $derate_corner] {
-    {^(slow|ss|wc)} { set derate_corner slow }
+    {^(slow|ss|wc)}    { set derate_corner slow }
     {^(typical|tt|tc)} { set derate_corner typical }
-    {^(fast|ff|bc)} { set derate_corner fast }
-    default { error "derates.tcl: unknown corner '$derate_corner'" }
+    {^(fast|ff|bc)}    { set derate_corner fast }
+    default            { error "derates.tcl: unknown corner '$derate_corner'" }
 }
 
 # ------------------------------------------------------------------------------

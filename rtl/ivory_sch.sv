@@ -3,7 +3,7 @@
 // =============================================================================
 
 module ivory_sch #(
-  parameter int TENANTS = 1024
+  parameter int TENANTS = 512
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,

@@ -149,12 +149,14 @@ module pick_tree #(
   logic [MAPS-1:0][GROUP_SIZE-1:0]             above_pointer;
   logic [MAPS-1:0]                             head_winner_group;
   logic [MAPS-1:0][GROUPS-1:0]                 later_groups;
+  logic [MAPS-1:0][4:0]                        head_group;
 
   for (genvar map = 0; map < MAPS; map++) begin : g_head_map
     logic [TENANTS-1:0] map_bits;
 
     assign map_bits = (map == GUAR) ? guar_bits : surp_bits;
 
+    assign head_group[map]        = pointer[map][9:5];
     assign above_pointer[map]     = 32'hFFFF_FFFE << pointer[map][4:0];
     assign later_groups[map]      = GROUPS'(32'hFFFF_FFFE << pointer[map][9:5]);
     assign head_winner_group[map] = pick_valid & (pick_tenant[9:5] == pointer[map][9:5]);
@@ -183,18 +185,16 @@ module pick_tree #(
   logic [MAPS-1:0][4:0]             p1_head_group;
   logic [MAPS-1:0][GROUPS-1:0]      p1_later;
 
-  // No reset is needed, because the bitmaps clear at the first reset edge and
-  // P1 reloads from them at the next one.
+  // P1 has no reset. The core reset spans at least two edges, so P1 reloads
+  // from the cleared bitmaps before it ends.
   always_ff @(posedge clk) begin
     p1_first_valid  <= group_first_valid;
     p1_first        <= group_first;
     p1_second_valid <= group_second_valid;
     p1_second       <= group_second;
     p1_head_bits    <= head_bits;
-    for (int map = 0; map < MAPS; map++) begin
-      p1_head_group[map] <= pointer[map][9:5];
-      p1_later[map]      <= later_groups[map];
-    end
+    p1_head_group   <= head_group;
+    p1_later        <= later_groups;
   end
 
   // ===========================================================================
@@ -302,13 +302,12 @@ module pick_tree #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_no_repeat : assert property (@(posedge clk) disable iff (!rst_n)
-    next_valid && pick_valid |-> next_tenant != pick_tenant);
-
-  a_no_held_bank : assert property (@(posedge clk) disable iff (!rst_n)
-    next_valid |-> !bank_hold[next_tenant[2:0]]);
-
-  a_in_range : assert property (@(posedge clk) disable iff (!rst_n)
-    next_valid |-> next_tenant < 10'(TENANTS));
+  always @(posedge clk) begin
+    if (rst_n && next_valid) begin
+      a_no_repeat    : assert (!pick_valid || next_tenant != pick_tenant);
+      a_no_held_bank : assert (!bank_hold[next_tenant[2:0]]);
+      a_in_range     : assert (int'(next_tenant) < TENANTS);
+    end
+  end
 
 endmodule

@@ -136,8 +136,10 @@ module replenish #(
     // Urgency
     // A bank that overran is behind by definition and stays urgent until its
     // open pass ends, although the pace of the new epoch starts again at 0.
+    // At the epoch start the old pace is not compared, since the pace restarts
+    // at 0 in the same edge as the pointer.
     assign row_margin = {2'b00, row_next} + 9'd2;
-    assign behind     = ({1'b0, pace_row} > row_margin) | pending_next;
+    assign behind     = (~epoch_wrap & ({1'b0, pace_row} > row_margin)) | pending_next;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -189,6 +189,9 @@ def credit_cap(writer):
         writer.check_credit(tenant)
     writer.check_backlog(paced)
 
+    # Back to the default epoch, since a short one gives the sweep most bank slots
+    writer.epoch_length(512)
+
 
 def surplus_weight_31(writer):
     writer.case("surplus weight 31 at shift 7")
