@@ -40,6 +40,9 @@ KIND_END     = 0xF
 
 MEMORY_WORDS = 4096
 
+# Tenant count of the design as built
+TENANTS = 512
+
 COUNTERS = {
     "ENQ_COUNT":     REG_ENQ_COUNT,
     "GRANT_COUNT":   REG_GRANT_COUNT,
@@ -60,7 +63,7 @@ SURPLUS_CLASS = 0
 class CaseWriter:
 
     def __init__(self):
-        self.model = Scheduler()
+        self.model = Scheduler(tenants=TENANTS)
         self.lines = [HEADER]
         self.records = 0
         self.run_cycles = 0
@@ -76,7 +79,7 @@ class CaseWriter:
 
     def allocate(self):
         tenant = self.next_tenant
-        self.next_tenant = (self.next_tenant + 73) % 1024
+        self.next_tenant = (self.next_tenant + 73) % TENANTS
         return tenant
 
     # Setup
