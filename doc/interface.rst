@@ -6,9 +6,8 @@ Ivory-SCH has four port groups, one on each edge of the block. The enqueue
 port on the west edge takes byte counts from the host queue manager, the grant
 port on the east edge hands byte budgets to the DMA descriptor fetch engine,
 and the register port on the north edge runs on its own clock. Clocks, resets
-and scan enter on the south edge. Widths are given for the default of 1,024
-tenants, and tenant IDs are 10 bits wide at the ports for any setting of
-``TENANTS``.
+and scan enter on the south edge. Tenant IDs are 10 bits wide at the ports for
+any setting of ``TENANTS``, and the block is built with 512 tenants.
 
 1. Ports
 ========
@@ -174,7 +173,10 @@ Address         Register           Type   Reset       Fields and side effect
 0x0034          OVERRUN_COUNT      RO/WC  0x00000000  late sweep passes, summed over the banks
 0x0100 + 4 c    RATE_CLASS[c]      RW     0x00000000  c = 0 to 31. [15:0] ``increment`` in bytes
                                                       per epoch, [31:16] ``cap`` in bytes.
-0x0200          TENANT_SEL         RW     0x00000000  [9:0] tenant of the indirect accesses below
+0x0200          TENANT_SEL         RW     0x00000000  tenant of the indirect accesses below, in
+                                                      bits [8:0] at 512 tenants and [9:0] at
+                                                      1,024. Higher bits are not stored and
+                                                      read 0.
 0x0208          TENANT_WORD_LO     RO     ..          A read performs an indirect read of the
                                                       selected tenant's word through its bank,
                                                       returns bits [31:0] and latches [63:32].

@@ -17,8 +17,10 @@ The block is closed flat as the level ``ivory_sch`` on ASAP7, at 800 MHz on
 ``clk_core`` under the long-life derates. The register port runs on
 ``clk_reg`` at 100 MHz, asynchronous to ``clk_core``.
 
-The block is built from the units below. The cell counts are first estimates
-for 1,024 tenants, before scan and repair.
+The block is built from the units below. The cell counts are the plan's first
+estimates for 1,024 tenants, before scan and repair. Synthesis gave 88,595
+cells at 1,024 tenants and 67,520 at 512, with the banks, the pick trees and
+the rate-class read ports well above these estimates.
 
 =================================  =============================================  =======
 Module                             Function                                       Cells
@@ -38,9 +40,11 @@ Module                             Function                                     
 ``clock_gate``
 =================================  =============================================  =======
 
-The parameter ``TENANTS`` sets the number of tenants, from 512 to 1,024 with a
-default of 1,024. It sets the bitmap width, the pick-tree groups and the rows
-swept (``ROWS`` = ``TENANTS`` / 8, which is 128 at the default). Tenant ``t``
+The parameter ``TENANTS`` sets the number of tenants, from 512 to 1,024. The
+block is built with 512, the value of the range that brings the cell count
+nearest the planned 49,000. It sets the bitmap width, the pick-tree groups and
+the rows swept (``ROWS`` = ``TENANTS`` / 8, which is 64 at 512 and 128 at
+1,024). Tenant ``t``
 lives in bank ``t[2:0]`` at row ``t[9:3]``, so consecutive tenants fall in
 different banks. The macros stay 128 x 64 at any setting, and rows at or
 above ``ROWS`` are unused.
@@ -463,7 +467,7 @@ An urgent sweep gives the bank back only in cycles in which the pace stands
 still, and there are EPOCH_LEN - ``ROWS`` of them per epoch. The margin of 8
 keeps at least 8 per epoch, so that enqueues and register accesses are served
 in every epoch. Software must keep EPOCH_LEN at or above ``ROWS`` + 8, which is
-136 for 1,024 tenants.
+72 for 512 tenants and 136 for 1,024.
 
 12.6 Register access time
 -------------------------
