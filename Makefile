@@ -1,0 +1,117 @@
+# ==============================================================================
+# Makefile  Build of the ivory_sch block
+# ==============================================================================
+
+THREADS  ?= 8
+PYTHON   ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PNR_DIR  := build/pnr
+
+export THREADS
+export PNR_DIR
+
+include flow/synth.mk
+
+.PHONY: floorplan place check-floorplan check-floorplan-bad clean-pnr
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Physical stages
+# ------------------------------------------------------------------------------
+
+# Every stage restarts when the content of its inputs changes. Each stamp is
+# rewritten only then, and the stage's database depends on the stamp alone.
+OPENROAD     = openroad -exit -no_init -threads $(THREADS)
+STAMP        = sh flow/stamp.sh
+STAMPS       = $(PNR_DIR)/stamps
+FLOW_COMMON  = flow/session.tcl flow/settings.tcl flow/platform.tcl \
+               constraints/func.sdc constraints/derates.tcl
+
+# Stage, script, previous database
+STAGES = 2_1_floorplan:floorplan:$(SYNTH_NETLIST) \
+         2_2_macros:macros:$(PNR_DIR)/2_1_floorplan.odb \
+         2_3_pins:pins:$(PNR_DIR)/2_2_macros.odb \
+         2_4_taps:taps:$(PNR_DIR)/2_3_pins.odb \
+         2_5_pdn:pdn:$(PNR_DIR)/2_4_taps.odb \
+         2_6_scan:scan:$(PNR_DIR)/2_5_pdn.odb \
+         3_1_global:global_place:$(PNR_DIR)/2_6_scan.odb \
+         3_place:place:$(PNR_DIR)/3_1_global.odb
+
+EXTRA_3_1_global = flow/stitch.tcl
+
+define stage_rules
+$(STAMPS)/$(1).sha: $(3) FORCE
+	@$$(STAMP) $$@ $(3) flow/$(2).tcl $$(FLOW_COMMON) $$(EXTRA_$(1))
+
+$(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "pnr: $(1)"
+	@start=$$$$(date +%s); \
+	if $$(OPENROAD) flow/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1; then \
+	    echo "pnr: $(1) done in $$$$(( $$$$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/$(1).log; \
+	else \
+	    tail -n 20 $(PNR_DIR)/logs/$(1).log; \
+	    echo "pnr: $(1) failed, see $(PNR_DIR)/logs/$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+floorplan: $(PNR_DIR)/2_5_pdn.odb
+
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
+
+$(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/place_image.py
+	$(KLAYOUT_PYTHON) flow/place_image.py $(PNR_DIR)/3_place.def $@
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(PNR_DIR)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py
+
+# A west macro in R0 must fail the orientation check
+check-floorplan-bad:
+	sh scripts/expect_fail.sh 1 'is N in the west region instead of FN' \
+	    $(PYTHON) scripts/check_floorplan.py --placed-def tests/cases/floorplan_bad_orient.def --only macros
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Project checks and continuous integration
+# ------------------------------------------------------------------------------
+
+include flow/checks.mk
+
+SIGNOFF_CONFIG := signoff/ivory_sch.toml
+CI_DIR         := build/ci
+CI_DB          := $(PNR_DIR)/3_1_global.odb
+CI_DEF         := $(PNR_DIR)/3_1_global.def
+
+.PHONY: test test-model test-function test-flow test-checks
+
+test: test-model test-function test-flow test-checks
+
+# Reference model and the directed cases derived from it
+test-model:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) tests/gen_cases.py --check
+
+# Bench, coverage and mutants on the RTL
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# Synthesis and the flow through global placement, its constraints and taps,
+# and the floorplan targets
+test-flow: $(CI_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out $(CI_DIR)/early
+	$(PYTHON) scripts/check_floorplan.py --placed-def $(CI_DEF) \
+	    --only utilization regions pins macros scan layers
+
+# Each own check fails on its bad input
+test-checks: checks-bad check-floorplan-bad

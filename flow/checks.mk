@@ -1,0 +1,115 @@
+# ==============================================================================
+# checks.mk  Project checks beside the sign-off command
+# ==============================================================================
+
+CHECKS_DIR     ?= build/checks
+SYNTH_NETLIST  ?= build/synth/ivory_sch.synth.v
+FINAL_NETLIST  ?= build/pnr/6_final.v
+PLACED_DB      ?= build/pnr/3_place.odb
+FINAL_DB       ?= build/pnr/6_final.odb
+SCAN_CHAINS    ?= build/pnr/scan_chains.txt
+CHECK_THREADS  ?= 4
+
+OPENROAD_CHECK  = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+EXPECT_FAIL     = sh scripts/expect_fail.sh
+
+.PHONY: checks checks-bad checks-bad-flow
+.PHONY: check-reset-x check-reset-x-synth check-reset-x-final check-reset-x-bad
+.PHONY: check-slvt check-slvt-bad
+.PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-tight check-clock-skew-unbuilt
+.PHONY: check-clock-layers check-clock-layers-bad check-clock-layers-unrouted
+.PHONY: check-scan-flush check-scan-flush-bad check-scan-flush-damaged
+
+# Checks of the finished design
+checks: check-reset-x check-reset-x-synth check-reset-x-final check-slvt \
+        check-clock-skew check-clock-layers check-scan-flush
+
+# Failure cases that need only the checkout
+checks-bad: check-reset-x-bad check-slvt-bad check-clock-skew-bad \
+            check-clock-layers-bad check-scan-flush-bad
+
+# Failure cases on the flow's own databases and netlist
+checks-bad-flow: check-clock-skew-tight check-clock-skew-unbuilt \
+                 check-clock-layers-unrouted check-scan-flush-damaged
+
+# ------------------------------------------------------------------------------
+# Unknown outputs after reset
+# ------------------------------------------------------------------------------
+
+check-reset-x:
+	python3 scripts/reset_xcheck/run.py --out $(CHECKS_DIR)/reset_x
+
+check-reset-x-synth:
+	python3 scripts/reset_xcheck/run.py --netlist $(SYNTH_NETLIST) --out $(CHECKS_DIR)/reset_x_synth
+
+check-reset-x-final:
+	python3 scripts/reset_xcheck/run.py --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/reset_x_final
+
+check-reset-x-bad:
+	$(EXPECT_FAIL) 1 'X on enq_ready' \
+	  python3 scripts/reset_xcheck/run.py --design tests/cases/reset_x_bad.sv --out $(CHECKS_DIR)/reset_x_bad
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+check-slvt:
+	python3 scripts/slvt_share.py $(FINAL_DB)
+
+check-slvt-bad:
+	$(EXPECT_FAIL) 1 'SLVT FAIL share 40.0%' python3 scripts/slvt_share.py tests/cases/slvt_bad.v
+
+# ------------------------------------------------------------------------------
+# Clock skew and insertion
+# ------------------------------------------------------------------------------
+
+check-clock-skew:
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DB=$(FINAL_DB) CLOCK_REPORT=$(CHECKS_DIR)/clock_sinks.txt $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+check-clock-skew-bad:
+	$(EXPECT_FAIL) 1 '^CLOCK SKEW FAIL$$' env CLOCK_DB=tests/cases/clock_skew_bad.def \
+	  CLOCK_SDC=tests/cases/clock_skew_bad.sdc $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+# Limits of 1 ps must fail on any real tree
+check-clock-skew-tight:
+	$(EXPECT_FAIL) 1 '^CLOCK SKEW FAIL$$' env CLOCK_DB=$(FINAL_DB) SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=1 \
+	  $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+check-clock-skew-unbuilt:
+	$(EXPECT_FAIL) 2 'clock tree not built' env CLOCK_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+# ------------------------------------------------------------------------------
+# Clock trunk layers
+# ------------------------------------------------------------------------------
+
+check-clock-layers:
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DB=$(FINAL_DB) CLOCK_REPORT=$(CHECKS_DIR)/clock_layers.txt $(OPENROAD_CHECK) scripts/clock_layers.tcl
+
+check-clock-layers-bad:
+	$(EXPECT_FAIL) 1 'CLOCK LAYERS FAIL 1 of 2' env CLOCK_DB=tests/cases/clock_layers_bad.def \
+	  $(OPENROAD_CHECK) scripts/clock_layers.tcl
+
+check-clock-layers-unrouted:
+	$(EXPECT_FAIL) 2 'have no routing' env CLOCK_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/clock_layers.tcl
+
+# ------------------------------------------------------------------------------
+# Scan chain flush
+# ------------------------------------------------------------------------------
+
+check-scan-flush:
+	python3 scripts/scan_flush/run.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_flush
+
+check-scan-flush-bad:
+	$(EXPECT_FAIL) 1 'SCAN FLUSH ERROR chain 2 ' python3 scripts/scan_flush/run.py --netlist tests/cases/scan_bad.v \
+	  --chains tests/cases/scan_bad_chains.txt --out $(CHECKS_DIR)/scan_flush_bad
+
+# Second and fourth flops of chain 0 swap their scan inputs in a copy
+check-scan-flush-damaged:
+	python3 scripts/scan_flush/swap_si.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_flush_damaged/damaged.v
+	$(EXPECT_FAIL) 1 'SCAN FLUSH ERROR chain 0 ' python3 scripts/scan_flush/run.py \
+	  --netlist $(CHECKS_DIR)/scan_flush_damaged/damaged.v --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan_flush_damaged

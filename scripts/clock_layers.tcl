@@ -1,0 +1,217 @@
+# =============================================================================
+# clock_layers.tcl  Core clock trunk wire length by layer
+# =============================================================================
+
+source [file join [file dirname [info script]] clock_network.tcl]
+
+proc cannot_run {text} {
+    puts "CLOCK LAYERS FAIL cannot run: $text"
+    exit 2
+}
+
+# -----------------------------------------------------------------------------
+# Rules
+# -----------------------------------------------------------------------------
+
+# Trunks route on M6 and M7. Wire on a lower layer is taken as part of the
+# via stack at a pin when both its ends lie within 0.5 um of that pin's
+# shape, which covers the landing and jog of a stack but not a route.
+set trunk_layers {M6 M7}
+set stack_reach_um 0.5
+
+# -----------------------------------------------------------------------------
+# Wire decoding
+# -----------------------------------------------------------------------------
+
+# Returns {layer x1 y1 x2 y2} for every wire segment of the net
+proc wire_segments {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set layer ""
+    set last ""
+    set junctions [dict create]
+
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_SHORT
+                || $opcode == $::odb::dbWireDecoder_VWIRE} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+            set layer [[$decoder getLayer] getName]
+            set junction [$decoder getJunctionValue]
+            if {![dict exists $junctions $junction]} {
+                cannot_run "[$net getName]: branch from unknown junction $junction"
+            }
+            set last [dict get $junctions $junction]
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT
+                                     ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$last ne "" && $point ne $last} {
+                lappend segments [list $layer {*}$last {*}$point]
+            }
+            set last $point
+            dict set junctions [$decoder getJunctionId] $point
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getLayer] getName]
+            dict set junctions [$decoder getJunctionId] $last
+        }
+    }
+    return $segments
+}
+
+proc inside {box x y} {
+    lassign $box x_min y_min x_max y_max
+    return [expr {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max}]
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+if {![info exists ::env(CLOCK_DB)] || ![file isfile $::env(CLOCK_DB)]} {
+    cannot_run "no database in CLOCK_DB"
+}
+if {[catch {load_design $::env(CLOCK_DB)} message]} {
+    cannot_run $message
+}
+if {[catch {clock_network clk_core} network]} {
+    cannot_run $network
+}
+
+set block [ord::get_db_block]
+set reach [expr {round($stack_reach_um * [$block getDbUnitsPerMicron])}]
+set micron [expr {1.0 / [$block getDbUnitsPerMicron]}]
+
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M[0-9]+$} [$layer getName]]} {
+        lappend routing_layers [$layer getName]
+    }
+}
+set lowest_trunk_level [lsearch $routing_layers [lindex $trunk_layers 0]]
+set highest_trunk_level [lsearch $routing_layers [lindex $trunk_layers end]]
+if {$lowest_trunk_level < 0 || $highest_trunk_level < 0} {
+    cannot_run "the technology has no layers $trunk_layers"
+}
+
+# -----------------------------------------------------------------------------
+# Trunk nets
+# -----------------------------------------------------------------------------
+
+set results {}
+set unrouted {}
+foreach entry [dict get $network nets] {
+    lassign $entry net trunk repeaters
+    if {!$trunk} {
+        continue
+    }
+
+    # Pin shapes, widened by the stack reach
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+
+    set segments [wire_segments $net]
+    if {[llength $segments] == 0} {
+        lappend unrouted [$net getName]
+        continue
+    }
+
+    set lengths [dict create]
+    set stack 0
+    set excess 0
+    foreach segment $segments {
+        lassign $segment layer x1 y1 x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        dict incr lengths $layer $length
+        set level [lsearch $routing_layers $layer]
+        if {$level >= $lowest_trunk_level && $level <= $highest_trunk_level} {
+            continue
+        }
+        set near_pin 0
+        if {$level < $lowest_trunk_level} {
+            foreach box $boxes {
+                if {[inside $box $x1 $y1] && [inside $box $x2 $y2]} {
+                    set near_pin 1
+                    break
+                }
+            }
+        }
+        if {$near_pin} {
+            incr stack $length
+        } else {
+            incr excess $length
+        }
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    lappend results [list [$net getName] $repeaters $pins $lengths $stack $excess]
+}
+
+if {[llength $results] == 0 && [llength $unrouted] == 0} {
+    cannot_run "clk_core has no trunk net"
+}
+if {[llength $unrouted] > 0} {
+    cannot_run "[llength $unrouted] trunk nets have no routing, such as [lrange $unrouted 0 4]"
+}
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set header [format "%-36s %5s %5s" Net Level Pins]
+foreach layer $routing_layers {
+    append header [format " %8s" $layer]
+}
+append header [format " %8s %8s  %s" Stack Excess Verdict]
+
+set lines [list "Clock trunk wire length in um by layer, clk_core" "" $header]
+set failed {}
+foreach result $results {
+    lassign $result name repeaters pins lengths stack excess
+    set line [format "%-36s %5d %5d" $name $repeaters $pins]
+    foreach layer $routing_layers {
+        set length [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] * $micron : 0.0}]
+        append line [format " %8.2f" $length]
+    }
+    set verdict [expr {$excess > 0 ? "FAIL" : "PASS"}]
+    append line [format " %8.2f %8.2f  %s" [expr {$stack * $micron}] [expr {$excess * $micron}] $verdict]
+    lappend lines $line
+    if {$excess > 0} {
+        lappend failed $name
+    }
+}
+lappend lines "" "Level counts buffers and inverters from the clk_core port. Stack is wire below\
+    [lindex $trunk_layers 0] within $stack_reach_um um of a pin of the net, Excess is all other wire off\
+    [join $trunk_layers { and }]."
+
+if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
+    set report [open $::env(CLOCK_REPORT) w]
+    puts $report [join $lines \n]
+    close $report
+}
+puts [join $lines \n]
+puts ""
+
+if {[llength $failed] > 0} {
+    puts "CLOCK LAYERS FAIL [llength $failed] of [llength $results] trunk nets leave [join $trunk_layers { and }]"
+    exit 1
+}
+puts "CLOCK LAYERS PASS [llength $results] trunk nets"
+exit 0
