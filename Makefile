@@ -70,7 +70,9 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/place_image.py
 # ------------------------------------------------------------------------------
 
 check-floorplan: $(PNR_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --placed-def $(PNR_DIR)/3_place.def \
+	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
+	    --chains $(PNR_DIR)/scan_chains.txt
 
 # A west macro in R0 must fail the orientation check
 check-floorplan-bad:
@@ -111,6 +113,8 @@ test-function:
 test-flow: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out $(CI_DIR)/early
 	$(PYTHON) scripts/check_floorplan.py --placed-def $(CI_DEF) \
+	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
+	    --chains $(PNR_DIR)/scan_chains.txt \
 	    --only utilization regions pins macros scan layers
 
 # Each own check fails on its bad input

@@ -1,0 +1,93 @@
+# Ivory-SCH
+
+Ivory-SCH is the transmit bandwidth-guarantee scheduler of one port of a dual-port 400 Gb/s NIC.
+It takes enqueues of byte counts from the host queue manager, keeps each tenant's backlog,
+guaranteed credit and surplus deficit in eight 128 x 64 SRAM banks, and issues up to one grant per
+`clk_core` cycle to the DMA descriptor fetch engine. Guaranteed picks win over surplus picks, and
+surplus bandwidth is shared by weighted round robin on deficit. The block is closed flat as
+`ivory_sch` on ASAP7 at 800 MHz under the long-life derates.
+
+The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the review
+table is doc/design_review.rst and the integration notes are doc/integration.rst.
+
+![Global placement of the 512-tenant netlist](runs/global_place.png)
+
+The picture shows the global placement of the run in runs/place_first.rst: eight SRAM
+macros in pairs flush with the north and south edges of the outer regions, bank logic in the
+18 um channels and in front of the pin edges, and the bitmaps and pick trees in the centre.
+
+## Status
+
+The block is not signed off. It has been synthesized and globally placed; repair,
+legalization, the clock tree, routing and GDS have not run to completion. The figures below
+come from commit COMMIT and the runs named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Grant rate with at least eight eligible tenants | 1.0 | 1.0 | bench `workload` (signoff bench) |
+| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | bench `latency` (signoff bench) |
+| Bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench` |
+| Coverage of lines and branches | 90% | pass | `signoff run --only coverage` |
+| Mutants, all / control | 26 of 30, 14 of 20 | MUTANTS | `signoff run --only mutants` |
+| Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
+| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,520 | runs/synth_tenants.rst |
+| Cells, 512 tenants, globally placed | plan about 49,000 | 68,084 | runs/place_first.rst |
+| Starting utilization | 52% | 51.7% | runs/place_first.rst |
+| Region density at placement start | at most 60% | 50.0%, 50.9%, 54.3% | runs/place_first.rst |
+| Setup at SS, 800 MHz, derated | clean | open: -990 ps before repair | runs/place_first.rst |
+| Hold at both corners | clean | open: -9.3 ps at FF before repair | runs/place_first.rst |
+| SLVT share | at most 35% | 27.0% of synthesized cells (1,024 netlist) | scripts/slvt_share.py |
+| Clock skew, insertion | 80 ps, 350 ps | not built | no clock tree yet |
+| Clock trunks on M6 and M7 | no length below M6 | not built | no routing yet |
+| Static IR drop per rail | 2% | not run | no routed database |
+| Scan chains | 8 + 1, balanced within one flop | 747 (x4), 746 (x4), 85 | runs/place_first.rst |
+| Constraints and taps (`signoff --early`) | pass | PARTIAL, every item passed | `make test-flow` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not run | needs a routed database |
+
+What is closed: the specification, the interface, the review table, the reference model, the
+full RTL, the bench with both figures met, coverage, constraints for both modes, synthesis, the
+floorplan, macro and pin placement, taps, the power grid stages, scan swap and stitching, and
+global placement. What is open: the mutant score where the table says so, timing repair and
+legalization, placed timing, the clock tree, routing, GDS, the sign-off run and the project's
+checks that need them (scan flush on the final netlist, clock skew and layers, IR drop). The
+cell count is 38% over the plan at 512 tenants, mainly in the banks and the rate-class read
+ports (runs/synth_tenants.rst).
+
+## Test command
+
+    make test
+
+`make test` runs the reference model's tests, `signoff run signoff/ivory_sch.toml --only
+lock,design,bench` (with mutants), synthesis and the flow through placement, `signoff run --early`
+on the placed database, the floorplan check and the failure cases of the project's own checks.
+CI calls it through `.ci/run`.
+
+## Tools
+
+The project needs the installed tools below. Nothing is copied from them into the repository.
+
+| Tool | Use |
+|---|---|
+| `signoff` | sign-off of the block; only SIGNOFF PASS counts as signed off |
+| OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) | synthesis |
+| OpenROAD | the project's own floorplan, power grid, scan and placement stages |
+| Yosys with read_slang | synthesis front end |
+| Verilator, Icarus Verilog | bench, four-state reset check, scan flush |
+| KLayout | layout picture |
+| Python 3 | model, case generator, project checks |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| sim/ | behavioural models of the SRAM macro and of two kit cells, for simulation only |
+| tb/ | self-checking top-level testbench |
+| model/ | Python transaction-level model and its tests |
+| tests/ | generator of the directed cases, and the cases and bad inputs in tests/cases/ |
+| constraints/ | SDC per mode and the derate script |
+| flow/ | synthesis settings and the project's own OpenROAD stages |
+| scripts/ | project checks beside the sign-off command |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| runs/ | run table and run records |
+| doc/ | specification, interface, review table, integration notes |
