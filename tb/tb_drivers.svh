@@ -42,6 +42,13 @@
   int          expected_left   = 0;
   int          fixed_size      [TENANT_IDS];
 
+  // Surplus-only tenants whose every grant is held to the visit formula
+  bit          visit_checked   [TENANT_IDS];
+  int          visit_deficit   [TENANT_IDS];
+  int          visit_shift     = 5;
+  longint      recent_edge     [TENANT_IDS][$];
+  int          recent_bytes    [TENANT_IDS][$];
+
   longint      core_cycle      = 0;
   int          eligible_count  = 0;
   longint      total_backlog   = 0;
@@ -82,6 +89,10 @@
       grants_scripted[t] = 1'b0;
       expected_grants[t].delete();
       fixed_size[t]      = 0;
+      visit_checked[t]   = 1'b0;
+      visit_deficit[t]   = 0;
+      recent_edge[t].delete();
+      recent_bytes[t].delete();
     end
     expected_left  = 0;
     eligible_count = 0;
@@ -99,9 +110,41 @@
     backlog[tenant] = value;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Surplus visit check
+  // ---------------------------------------------------------------------------
+
+  // An enqueue may still be on its way to the bank when a grant of its tenant
+  // reads the word. With grant_ready high, bytes that transferred this many
+  // edges before the grant are in the word it read.
+  localparam int SETTLE_EDGES = 24;
+
+  // A surplus-only tenant gets min(backlog, 4096, allowance) bytes per visit.
+  // The full visit is required whenever the bytes known to be in the word
+  // cover it, and the deficit follows from the size seen.
+  function automatic void check_visit(input int tenant, input int bytes);
+    int     allowance = visit_deficit[tenant] + (cfg_weight[tenant] << visit_shift);
+    int     full      = (allowance > GRANT_MAX) ? GRANT_MAX : allowance;
+    longint settled   = backlog[tenant];
+
+    while (recent_edge[tenant].size() > 0
+           && core_cycle - recent_edge[tenant][0] > SETTLE_EDGES) begin
+      void'(recent_edge[tenant].pop_front());
+      void'(recent_bytes[tenant].pop_front());
+    end
+    foreach (recent_bytes[tenant][i]) settled -= recent_bytes[tenant][i];
+
+    if (bytes > full || (settled >= longint'(full) && bytes != full)) begin
+      fail($sformatf("surplus grant of %0d bytes to tenant %0d, expected %0d (deficit %0d, shift %0d)",
+                     bytes, tenant, full, visit_deficit[tenant], visit_shift));
+    end
+    visit_deficit[tenant] = (allowance - bytes > DEFICIT_MAX) ? DEFICIT_MAX : allowance - bytes;
+  endfunction
+
   // A grant leaves the word before the port, so it can never exceed what the
   // bench has enqueued and not yet seen granted.
   function automatic void account_grant(input int tenant, input int bytes);
+    if (visit_checked[tenant]) check_visit(tenant, bytes);
     if (longint'(bytes) > backlog[tenant]) begin
       fail($sformatf("grant of %0d bytes to tenant %0d exceeds its backlog of %0d",
                      bytes, tenant, backlog[tenant]));
@@ -174,6 +217,10 @@
     set_backlog(tenant, sum);
     enq_total[tenant] += bytes;
     mirror_enq++;
+    if (visit_checked[tenant]) begin
+      recent_edge[tenant].push_back(core_cycle);
+      recent_bytes[tenant].push_back(bytes);
+    end
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -253,6 +253,49 @@
   // ---------------------------------------------------------------------------
 
   localparam int SATURATING_ENQUEUES = 1025;
+  localparam int VISIT_FIRST         = 400;
+  localparam int VISIT_STREAM        = 48;
+
+  // One surplus-only tenant of weight 31 in each bank at the given shift,
+  // granted while a stream of small enqueues of its own fills the other
+  // slots of its bank, so that each visit reads a word that an enqueue has
+  // just changed. Every grant is held to the visit formula.
+  task automatic surplus_streams(input int shift, input int first);
+    int tenants [$];
+
+    reg_wr(ADDR_SHIFT, 32'(shift));
+    visit_shift = shift;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int     tenant = first + bank;
+      longint seen;
+      int     waited = 0;
+
+      tenants.push_back(tenant);
+      tenant_weight(tenant, 31);
+      visit_checked[tenant] = 1'b1;
+      visit_deficit[tenant] = 0;
+      repeat (3) enq_push(tenant, ENQ_MAX);
+
+      seen = grant_number[tenant];
+      while (grant_number[tenant] == seen && waited < 100) begin
+        core_point();
+        waited++;
+      end
+      repeat (VISIT_STREAM) enq_push(tenant, 64);
+      enq_wait_empty(400);
+    end
+
+    for (int waited = 0; waited < 4000 && backlog_sum(tenants) != 0; waited++) core_point();
+    if (backlog_sum(tenants) != 0) begin
+      fail($sformatf("%0d bytes of the enqueue streams at shift %0d not granted",
+                     backlog_sum(tenants), shift));
+    end
+    foreach (tenants[i]) begin
+      expect_word(tenants[i], make_word(0, 0, visit_deficit[tenants[i]], 31, 0),
+                  $sformatf("after the enqueue stream at shift %0d", shift));
+      visit_checked[tenants[i]] = 1'b0;
+    end
+  endtask
 
   task automatic run_limits;
     int          saturated   = 333;
@@ -338,7 +381,12 @@
     enq_push(surplus, 101);
     wait_expected(400, "surplus at shift 7");
     expect_word(surplus, make_word(0, 0, deficit, 31, IDLE_CLASS), "after surplus at shift 7");
+
+    // Surplus visits behind enqueues in every bank
+    surplus_streams(5, VISIT_FIRST);
+    surplus_streams(7, VISIT_FIRST + BANKS);
     reg_wr(ADDR_SHIFT, 32'd5);
+    visit_shift = 5;
 
     // Credit below, above and far below the cap, and the largest cap. The
     // enqueues above may have made a pass late, so overruns are cleared first.

@@ -58,8 +58,156 @@
                     "after the pick rounds");
       end
     end
+
+    // Every tenant, from each bitmap in turn
+    every_tenant(1'b0, deficit, credit);
+    rate_class_write(0, PASS_INCREMENT, PASS_CAP);
+    core_wait(EPOCH_RESET + 4 * tenant_count / BANKS);
+    every_tenant(1'b1, deficit, credit);
+
     check_counters("review_pick");
-    reg_expect(ADDR_DROP_COUNT, 32'h0, "review_pick, DROP_COUNT");
+    reg_expect(ADDR_DROP_COUNT,    32'h0, "review_pick, DROP_COUNT");
+    reg_expect(ADDR_OVERRUN_COUNT, 32'h0, "review_pick, OVERRUN_COUNT");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Passes over every tenant
+  // ---------------------------------------------------------------------------
+
+  // Class 0, which every tenant has from reset, is given a rate for the
+  // guaranteed passes. One visit gives more than the 14 x 64 bytes that a
+  // tenant can take in all the passes of a set.
+  localparam int PASS_INCREMENT = 1024;
+  localparam int PASS_CAP       = 8192;
+  localparam int PASS_BYTES     = 64;
+
+  // Expected grants of one enqueue. In the surplus passes the class gives no
+  // credit, so sizes follow from the word alone. In the guaranteed passes
+  // every tenant holds credit, and one enqueue of at most 4,096 bytes is one
+  // grant.
+  function automatic void plan_pass(input int tenant, input int bytes, input bit guaranteed,
+                                    ref int deficit [int], ref int credit [int]);
+    if (guaranteed) begin
+      expect_grant(tenant, bytes);
+    end else if (credit.exists(tenant) && credit[tenant] > 0) begin
+      credit[tenant] = plan_guaranteed(tenant, bytes, credit[tenant]);
+    end else begin
+      if (!deficit.exists(tenant)) deficit[tenant] = 0;
+      deficit[tenant] = plan_surplus(tenant, bytes, deficit[tenant], cfg_weight[tenant], 5);
+    end
+  endfunction
+
+  // All tenants of the set are made eligible while picks are stopped, then
+  // granted in one pass of the pointer. Each tenant takes one grant, so none
+  // is in flight when the pick looks for it, and the second candidate stands
+  // in for a winner that P2 masks. A pick is therefore made at every edge of
+  // the pass. The grants from one bitmap follow tenant order from where its
+  // pointer stood, so they wrap at most once.
+  task automatic pass_at_once(input int tenants [$], input bit guaranteed, input string what,
+                              ref int deficit [int], ref int credit [int]);
+    longint first = -1;
+    longint last  = -1;
+    int     order [$];
+    int     wraps = 0;
+
+    reg_wr(ADDR_CONTROL, 32'h0);
+    foreach (tenants[i]) begin
+      int bytes = $urandom_range(guaranteed ? PASS_BYTES : PASS_BYTES / 2, 1);
+      if (guaranteed || !(credit.exists(tenants[i]) && credit[tenants[i]] > 0)) begin
+        order.push_back(tenants[i]);
+      end
+      plan_pass(tenants[i], bytes, guaranteed, deficit, credit);
+      enq_push(tenants[i], bytes);
+    end
+    enq_wait_empty(4 * tenants.size() + 100);
+    core_wait(8);
+    reg_wr(ADDR_CONTROL, 32'h1);
+    wait_expected(2 * tenants.size() + 400, what);
+
+    foreach (tenants[i]) begin
+      if (first < 0 || last_grant[tenants[i]] < first) first = last_grant[tenants[i]];
+      if (last_grant[tenants[i]] > last) last = last_grant[tenants[i]];
+    end
+    if (last - first >= tenants.size()) begin
+      fail($sformatf("%s: %0d tenants granted over %0d edges", what, tenants.size(),
+                     last - first + 1));
+    end
+
+    order.sort() with (last_grant[item]);
+    for (int i = 1; i < order.size(); i++) begin
+      if (order[i] < order[i-1]) wraps++;
+      if (wraps > 1) begin
+        fail($sformatf("%s: tenant %0d granted after %0d, out of round-robin order", what, order[i],
+                       order[i-1]));
+        break;
+      end
+    end
+  endtask
+
+  // Each tenant enqueued alone, once the one before has been granted, in an
+  // order that moves the pointer across groups and around the wrap
+  task automatic pass_alone(input bit guaranteed, input string what, ref int deficit [int],
+                            ref int credit [int]);
+    latency_track = 1'b1;
+    for (int k = 0; k < tenant_count; k++) begin
+      int tenant = (37 * k + 11) % tenant_count;
+      int bytes  = guaranteed ? $urandom_range(GRANT_MAX, 1) : $urandom_range(PASS_BYTES, 1);
+      plan_pass(tenant, bytes, guaranteed, deficit, credit);
+      enq_push(tenant, bytes);
+      wait_expected(200, $sformatf("%s, tenant %0d", what, tenant));
+      core_wait(2);
+    end
+    latency_track = 1'b0;
+  endtask
+
+  function automatic void index_set(input int mask, input int value, ref int tenants [$]);
+    tenants.delete();
+    for (int t = 0; t < tenant_count; t++) begin
+      if ((t % 32 & mask) == value) tenants.push_back(t);
+    end
+  endfunction
+
+  // Halves set by one bit of the index in the group leave the low or the
+  // high half of every node of the group search empty, at each level. In
+  // quarters with one bit set and another clear, a group is also entered from
+  // a pointer short of its edge, so that the second candidate of the group
+  // follows its first. Pairs of neighbours, at every offset in each half of
+  // the group, take the second candidate from every pair of the search.
+  task automatic every_tenant(input bit guaranteed, ref int deficit [int], ref int credit [int]);
+    int    tenants [$];
+    string map = guaranteed ? "guaranteed" : "surplus";
+
+    for (int level = 0; level < 5; level++) begin
+      for (int half = 0; half < 2; half++) begin
+        index_set(1 << level, half << level, tenants);
+        pass_at_once(tenants, guaranteed, $sformatf("%s pass, index bit %0d at %0d", map, level, half),
+                     deficit, credit);
+      end
+    end
+
+    for (int set_bit = 0; set_bit < 5; set_bit++) begin
+      for (int clear_bit = 0; clear_bit < 5; clear_bit++) begin
+        if (clear_bit == set_bit) continue;
+        index_set((1 << set_bit) | (1 << clear_bit), 1 << set_bit, tenants);
+        pass_at_once(tenants, guaranteed,
+                     $sformatf("%s pass, index bit %0d set and %0d clear", map, set_bit, clear_bit),
+                     deficit, credit);
+      end
+    end
+
+    for (int offset = 0; offset < 16; offset++) begin
+      tenants.delete();
+      for (int t = 0; t < tenant_count; t++) begin
+        if ((t + 16 - offset) % 16 < 2) tenants.push_back(t);
+      end
+      pass_at_once(tenants, guaranteed, $sformatf("%s pass, neighbours from index %0d", map, offset),
+                   deficit, credit);
+    end
+
+    tenants.delete();
+    for (int t = 0; t < tenant_count; t++) tenants.push_back(t);
+    pass_at_once(tenants, guaranteed, $sformatf("%s pass, all tenants", map), deficit, credit);
+    pass_alone(guaranteed, $sformatf("%s pass, tenants alone", map), deficit, credit);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -230,66 +378,86 @@
     end
   endtask
 
-  task automatic run_review_hazards;
-    int          bank_zero [$];
+  // Surplus tenants in rows 0 to 7 of one bank keep it busy, while a stream
+  // of enqueues waits for that bank and the guaranteed tenant in row 8 lives
+  // on the credit of its sweep visits. Returns the guaranteed tenant.
+  task automatic bank_monopoly(input int bank, output int guaranteed);
+    int          busy [$];
     logic [63:0] word;
     realtime     start;
     realtime     stop;
     longint      epochs;
     int          visits;
     longint      credited;
-    logic [31:0] drops;
-    int          kept [$] = '{HAZARD_GUARANTEED};
+    string       where = $sformatf("bank %0d", bank);
 
-    // (a) Surplus tenants that fill bank 0, and a guaranteed one beside them
-    for (int t = 0; t < 64; t += 8) begin
-      bank_zero.push_back(t);
-      tenant_weight(t, 2);
+    guaranteed = HAZARD_GUARANTEED + bank;
+    for (int row = 0; row < 8; row++) begin
+      busy.push_back(BANKS * row + bank);
+      tenant_weight(BANKS * row + bank, 2);
+      fixed_size[BANKS * row + bank] = 2 << 5;
     end
-    tenant_setup(HAZARD_GUARANTEED, 0, IDLE_CLASS, 0);
-    rate_class_write(HAZARD_CLASS, HAZARD_INCREMENT, 65535);
-    foreach (bank_zero[i]) repeat (4) enq_push(bank_zero[i], ENQ_MAX);
-    repeat (8) enq_push(HAZARD_GUARANTEED, ENQ_MAX);
+    tenant_setup(guaranteed, 0, IDLE_CLASS, 0);
+    reg_wr(ADDR_DROP_COUNT, 32'h0);
+    foreach (busy[i]) repeat (4) enq_push(busy[i], ENQ_MAX);
+    repeat (8) enq_push(guaranteed, ENQ_MAX);
     enq_wait_empty(2000);
 
-    traffic_on = 1'b1;
+    stream_gap_max = 0;
+    traffic_on     = 1'b1;
     fork
-      bank_stream(bank_zero);
+      bank_stream(busy);
     join_none
-    tenant_class(HAZARD_GUARANTEED, HAZARD_CLASS);
+    tenant_class(guaranteed, HAZARD_CLASS);
     start = reg_ack_rise;
     core_wait(HAZARD_CYCLES);
-    tenant_class(HAZARD_GUARANTEED, IDLE_CLASS);
+    tenant_class(guaranteed, IDLE_CLASS);
     stop = reg_ack_rise;
     traffic_on = 1'b0;
 
-    note($sformatf("longest gap between bank-0 enqueue transfers %0d cycles", stream_gap_max));
+    note($sformatf("%s: longest gap between enqueue transfers %0d cycles", where, stream_gap_max));
     if (stream_gap_max > ENQ_GAP_MAX) begin
-      fail($sformatf("bank-0 enqueues transferred %0d cycles apart, above %0d", stream_gap_max,
+      fail($sformatf("%s: enqueues transferred %0d cycles apart, above %0d", where, stream_gap_max,
                      ENQ_GAP_MAX));
     end
 
     // Every credit visit either went out in grants or still stands in credit
     core_wait(300);
-    tenant_read(HAZARD_GUARANTEED, word);
-    credited = grant_total[HAZARD_GUARANTEED] + longint'(word_credit(word));
+    tenant_read(guaranteed, word);
+    credited = grant_total[guaranteed] + longint'(word_credit(word));
     epochs   = longint'((stop - start) / (core_period * EPOCH_RESET));
     visits   = int'(credited / HAZARD_INCREMENT);
-    note($sformatf("tenant %0d granted %0d bytes, credit %0d, over %0d epochs", HAZARD_GUARANTEED,
-                   grant_total[HAZARD_GUARANTEED], word_credit(word), epochs));
+    note($sformatf("%s: tenant %0d granted %0d bytes, credit %0d, over %0d epochs", where,
+                   guaranteed, grant_total[guaranteed], word_credit(word), epochs));
     if (credited % HAZARD_INCREMENT != 0 || visits < epochs - 1 || visits > epochs + 1) begin
-      fail($sformatf("tenant %0d was credited %0d bytes in %0d epochs of %0d", HAZARD_GUARANTEED,
-                     credited, epochs, HAZARD_INCREMENT));
+      fail($sformatf("%s: tenant %0d was credited %0d bytes in %0d epochs of %0d", where,
+                     guaranteed, credited, epochs, HAZARD_INCREMENT));
     end
-    if (grant_total[HAZARD_GUARANTEED] < longint'(visits - 1) * HAZARD_INCREMENT) begin
-      fail($sformatf("tenant %0d granted only %0d of %0d credited bytes", HAZARD_GUARANTEED,
-                     grant_total[HAZARD_GUARANTEED], credited));
+    if (grant_total[guaranteed] < longint'(visits - 1) * HAZARD_INCREMENT) begin
+      fail($sformatf("%s: tenant %0d granted only %0d of %0d credited bytes", where, guaranteed,
+                     grant_total[guaranteed], credited));
     end
-    foreach (bank_zero[i]) begin
-      if (grant_total[bank_zero[i]] == 0) fail($sformatf("tenant %0d never granted", bank_zero[i]));
-      tenant_weight(bank_zero[i], 31);
+    foreach (busy[i]) begin
+      if (grant_total[busy[i]] == 0) fail($sformatf("%s: tenant %0d never granted", where, busy[i]));
+      fixed_size[busy[i]] = 0;
+      tenant_weight(busy[i], 31);
     end
-    wait_drained(20000, kept);
+    reg_expect(ADDR_DROP_COUNT, 32'h0, {where, ", DROP_COUNT"});
+  endtask
+
+  task automatic run_review_hazards;
+    logic [63:0] word;
+    logic [31:0] drops;
+    int          kept [$];
+
+    // (a) One bank at a time held by surplus grants, each with its own guaranteed tenant
+    rate_class_write(HAZARD_CLASS, HAZARD_INCREMENT, 65535);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int guaranteed;
+      bank_monopoly(bank, guaranteed);
+      kept.push_back(guaranteed);
+      wait_drained(20000, kept);
+    end
 
     // (b) Weight 0 written while a surplus grant of the tenant may be in
     // flight, at every phase of its six-cycle loop

@@ -177,6 +177,7 @@
     end
     $display("FIGURE first_grant_cycles %0d", latency_max);
     check_counters("latency");
+    reg_expect(ADDR_DROP_COUNT, 32'h0, "latency, DROP_COUNT");
   endtask
 
   // ---------------------------------------------------------------------------

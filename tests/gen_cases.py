@@ -249,6 +249,20 @@ def surplus_shift_0(writer):
     writer.check_deficit(wide)
 
 
+def surplus_every_bank(writer):
+    writer.case("surplus visits in every bank at shifts 5 and 7")
+    weights = (31, 1, 2, 4, 8, 16, 21, 10)
+    for value in (5, 7):
+        writer.shift(value)
+        tenants = [writer.tenant(weight=weight) for weight in weights]
+        for tenant in tenants:
+            writer.enqueue(tenant, 2000)
+        writer.run()
+        for tenant in tenants:
+            writer.check_backlog(tenant)
+            writer.check_deficit(tenant)
+
+
 def guaranteed_clip(writer):
     writer.case("guaranteed 4096 clip")
     tenant = writer.tenant(weight=0, credit=40000)
@@ -324,6 +338,7 @@ CASES = (
     surplus_deficit_carry,
     surplus_weights_3_1,
     surplus_shift_0,
+    surplus_every_bank,
     guaranteed_clip,
     guaranteed_overdraft,
     guaranteed_then_surplus,
