@@ -27,8 +27,8 @@ come from commit COMMIT and the runs named.
 | Grant rate with at least eight eligible tenants | 1.0 | 1.0 | bench `workload` (signoff bench) |
 | Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | bench `latency` (signoff bench) |
 | Bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench` |
-| Coverage of lines and branches | 90% | pass | `signoff run --only coverage` |
-| Mutants, all / control | 26 of 30, 14 of 20 | MUTANTS | `signoff run --only mutants` |
+| Coverage of lines and branches | 90% | 97.6% of lines, 96.3% of branches | `signoff run --only coverage` |
+| Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
 | Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
 | Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,520 | runs/synth_tenants.rst |
 | Cells, 512 tenants, globally placed | plan about 49,000 | 68,084 | runs/place_first.rst |
@@ -45,13 +45,25 @@ come from commit COMMIT and the runs named.
 | Sign-off (`signoff run`) | SIGNOFF PASS | not run | needs a routed database |
 
 What is closed: the specification, the interface, the review table, the reference model, the
-full RTL, the bench with both figures met, coverage, constraints for both modes, synthesis, the
-floorplan, macro and pin placement, taps, the power grid stages, scan swap and stitching, and
-global placement. What is open: the mutant score where the table says so, timing repair and
-legalization, placed timing, the clock tree, routing, GDS, the sign-off run and the project's
-checks that need them (scan flush on the final netlist, clock skew and layers, IR drop). The
-cell count is 38% over the plan at 512 tenants, mainly in the banks and the rate-class read
-ports (runs/synth_tenants.rst).
+full RTL, the bench with both figures met, coverage, mutants, constraints for both modes,
+synthesis, the floorplan, macro and pin placement, taps, the power-grid stage, scan swap and
+stitching, and global placement. What is open: timing repair and legalization, placed timing,
+the clock tree, routing, GDS, the sign-off run and the project's checks that need them (scan
+flush on the final netlist, clock skew and layers, IR drop). The cell count is 38% over the
+plan at 512 tenants, mainly in the banks and the rate-class read ports (runs/synth_tenants.rst).
+
+Known weaknesses:
+
+- A second mutant draw (`--seed 2`) catches 27 of 30 and 18 of 20. Two pick-tree survivors show
+  only while a bank hold is raised as a group's second candidate is used, where the specification
+  does not fix the pick order. A bitmap survivor needs another bank's write in the same group of
+  32 tenants within three cycles of a pick clear. A clock-gate survivor and an init-sweep survivor
+  are probably equivalent, and their proofs did not finish.
+- The review table names a covering test for every high and medium row, but removing each fix and
+  seeing its test fail has been done only through the mutant draws, not row by row.
+- The macro halos are not placement blockages yet, so global placement leaves cells inside them.
+  The keep-out check therefore runs on a legalized placement only (`make check-floorplan`), not
+  in `make test`.
 
 ## Test command
 
