@@ -209,22 +209,47 @@ proc region_density {name} {
     return [expr {[region_cell_area $name] / [region_free_area $name]}]
 }
 
-# New buffers join no group, so each is given the region it was placed in
+# Repair buffers join no group, or the group of a cell they drive, wherever
+# the repair put them. Every cell joins the group of the region its centre
+# lies in and is pulled a micron inside that region's edges, because the
+# legalizer fails a whole group when one cell starts outside its region.
 proc join_regions {} {
-    set block [ord::get_db_block]
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set margin [dbu]
     set joined 0
+    set moved  0
     foreach inst [$block getInsts] {
-        if {[is_macro $inst] || [is_tap $inst] || [$inst getGroup] ne "NULL"} {
+        if {[is_macro $inst] || [is_tap $inst] || [$inst isFixed]} {
             continue
         }
-        set box [$inst getBBox]
-        set name [region_at {*}[inst_center $inst]]
-        if {$name eq ""} {
-            set name centre
+        lassign [inst_center $inst] x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+        set name  [region_at $x $y]
+        set group [$inst getGroup]
+        if {$group eq "NULL" || [$group getName] ne $name} {
+            if {$group ne "NULL"} {
+                $group removeInst $inst
+            }
+            [$block findGroup $name] addInst $inst
+            incr joined
         }
-        [$block findGroup $name] addInst $inst
-        incr joined
+
+        set region [region_box $name]
+        set box    [$inst getBBox]
+        set left   [expr {[$region xMin] + $margin}]
+        set right  [expr {[$region xMax] - $margin - [$box getDX]}]
+        set bottom [$core yMin]
+        set top    [expr {[$core yMax] - [$box getDY]}]
+        set new_x  [expr {min(max([$box xMin], $left), $right)}]
+        set new_y  [expr {min(max([$box yMin], $bottom), $top)}]
+        if {$new_x != [$box xMin] || $new_y != [$box yMin]} {
+            $inst setLocation $new_x $new_y
+            incr moved
+        }
     }
+    puts "regions: $joined cells joined the region they lie in, $moved moved inside its edges"
     return $joined
 }
 

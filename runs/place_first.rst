@@ -52,8 +52,6 @@ the site grid. It is now rounded up, and all four pairs are 18.046 um apart.
 3. Open
 =======
 
-Repair, legalization and placed timing at the slow corner have not completed
-in a recorded run: a trial of the repair stage stopped in detailed placement
-with DPL-0017 on a pick-tree cell of the centre region. The macro halos are not
-blockages yet, so global placement leaves 3,538 cells inside them, and the
-keep-out check runs only on a legalized placement.
+Repair and legalization are recorded in runs/place_repair.rst. The macro halos
+are not blockages, so global placement leaves 3,538 cells inside them, which
+legalization clears. The keep-out check runs on the legalized placement only.

@@ -16,4 +16,5 @@ synth, 512 tenants    synthesis      n/a           n/a         n/a        n/a   
 synthesis settings    synthesis      +155 to +271  n/a         n/a        n/a       n/a  9,733 to 10,510  synth_settings.rst
 place, 1,024 tenants  global place   -1,960.2      -1,470,824  -0.2       n/a       n/a  11,624           place_first.rst
 place, 512 tenants    global place   -990.3        -810,784    -9.3       n/a       n/a  8,174            place_first.rst
+place, 512 tenants    placed         -34.6         -161.0      -1.6       n/a       n/a  8,816            place_repair.rst
 ====================  =============  ============  ==========  =========  ========  ===  ===============  ==================

@@ -534,13 +534,29 @@ def check_scan(args, settings, masters, result):
         previous = ("PIN", f"scan_in[{chain}]")
         broken = 0
         for name in flops:
-            if not connections[(name, "SI")] & connections[previous]:
+            if not driving_nets(design, connections, terms, (name, "SI")) & connections[previous]:
                 broken += 1
             previous = (name, "QN")
-        if not connections[("PIN", f"scan_out[{chain}]")] & connections[previous]:
+        if not driving_nets(design, connections, terms, ("PIN", f"scan_out[{chain}]")) & connections[previous]:
             broken += 1
         if broken:
             result.fail(f"chain {chain}: {broken} links missing in the netlist")
+
+
+def driving_nets(design, connections, terms, pin):
+    """Nets that reach a pin, traced back through the buffers that repair inserts."""
+    nets = set(connections[pin])
+    for _ in range(16):
+        more = set()
+        for net in nets:
+            for inst, inst_pin in terms[net]:
+                master = design.components.get(inst, ("", None))[0]
+                if inst_pin == "Y" and master.startswith("BUF"):
+                    more |= connections[(inst, "A")]
+        if more <= nets:
+            break
+        nets |= more
+    return nets
 
 
 def clock_port(connections, terms, flop):
