@@ -10,17 +10,18 @@ surplus bandwidth is shared by weighted round robin on deficit. The block is clo
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the review
 table is doc/design_review.rst and the integration notes are doc/integration.rst.
 
-![Global placement of the 512-tenant netlist](runs/global_place.png)
+![Placed layout of the 512-tenant netlist](runs/place.png)
 
-The picture shows the global placement of the run in runs/place_first.rst: eight SRAM
+The picture shows the repaired and legalized placement of runs/place_repair.rst: eight SRAM
 macros in pairs flush with the north and south edges of the outer regions, bank logic in the
 18 um channels and in front of the pin edges, and the bitmaps and pick trees in the centre.
 
 ## Status
 
-The block is not signed off. It has been synthesized and globally placed; repair,
-legalization, the clock tree, routing and GDS have not run to completion. The figures below
-come from commit COMMIT and the runs named.
+The block is not signed off. It has been synthesized, placed and repaired; the clock tree,
+routing, GDS and the sign-off run have not been done. The figures below
+come from commit 97c25ef and the runs named. The bench, coverage and mutant figures are
+from `make test` on a clean checkout (17 min 40 s).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,10 +33,13 @@ come from commit COMMIT and the runs named.
 | Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
 | Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,520 | runs/synth_tenants.rst |
 | Cells, 512 tenants, globally placed | plan about 49,000 | 68,084 | runs/place_first.rst |
+| Cells, 512 tenants, placed and repaired | plan about 49,000 | 74,183 | runs/place_repair.rst |
 | Starting utilization | 52% | 51.7% | runs/place_first.rst |
 | Region density at placement start | at most 60% | 50.0%, 50.9%, 54.3% | runs/place_first.rst |
-| Setup at SS, 800 MHz, derated | clean | open: -990 ps before repair | runs/place_first.rst |
-| Hold at both corners | clean | open: -9.3 ps at FF before repair | runs/place_first.rst |
+| Region density placed (west, centre, east) | reported | 54.4%, 55.1%, 57.3% | runs/place_repair.rst |
+| Setup at SS, 800 MHz, derated, placed | -62 ps or better at this stage | -34.6 ps WNS, -161 ps TNS (ideal clocks) | runs/place_repair.rst |
+| Setup at SS, signed off | clean | not run | needs the clock tree and routing |
+| Hold at both corners, placed | clean | +11.8 ps at SS, -1.6 ps at FF (ideal clocks) | runs/place_repair.rst |
 | SLVT share | at most 35% | 27.0% of synthesized cells (1,024 netlist) | scripts/slvt_share.py |
 | Clock skew, insertion | 80 ps, 350 ps | not built | no clock tree yet |
 | Clock trunks on M6 and M7 | no length below M6 | not built | no routing yet |
@@ -47,8 +51,9 @@ come from commit COMMIT and the runs named.
 What is closed: the specification, the interface, the review table, the reference model, the
 full RTL, the bench with both figures met, coverage, mutants, constraints for both modes,
 synthesis, the floorplan, macro and pin placement, taps, the power-grid stage, scan swap and
-stitching, and global placement. What is open: timing repair and legalization, placed timing,
-the clock tree, routing, GDS, the sign-off run and the project's checks that need them (scan
+stitching, placement with repair, and placed timing within -62 ps at the slow corner. What is
+open: the remaining -34.6 ps (the rate-class table read across the die), the -1.6 ps hold at an
+SRAM input, the clock tree, routing, GDS, the sign-off run and the project's checks that need them (scan
 flush on the final netlist, clock skew and layers, IR drop). The cell count is 38% over the
 plan at 512 tenants, mainly in the banks and the rate-class read ports (runs/synth_tenants.rst).
 
