@@ -40,7 +40,7 @@ from `make test` on a clean checkout (17 min 40 s).
 | Setup at SS, 800 MHz, derated, placed | -62 ps or better at this stage | -34.6 ps WNS, -161 ps TNS (ideal clocks) | runs/place_repair.rst |
 | Setup at SS, signed off | clean | not run | needs the clock tree and routing |
 | Hold at both corners, placed | clean | +11.8 ps at SS, -1.6 ps at FF (ideal clocks) | runs/place_repair.rst |
-| SLVT share | at most 35% | 27.0% of synthesized cells (1,024 netlist) | scripts/slvt_share.py |
+| SLVT share | at most 35% | 26.9% of placed cells | scripts/slvt_share.py on runs/place_repair.rst |
 | Clock skew, insertion | 80 ps, 350 ps | not built | no clock tree yet |
 | Clock trunks on M6 and M7 | no length below M6 | not built | no routing yet |
 | Static IR drop per rail | 2% | not run | no routed database |
