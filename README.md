@@ -66,9 +66,10 @@ Known weaknesses:
   are probably equivalent, and their proofs did not finish.
 - The review table names a covering test for every high and medium row, but removing each fix and
   seeing its test fail has been done only through the mutant draws, not row by row.
-- The macro halos are not placement blockages yet, so global placement leaves cells inside them.
-  The keep-out check therefore runs on a legalized placement only (`make check-floorplan`), not
-  in `make test`.
+- The macro halos are not placement blockages, so global placement leaves cells inside them and
+  legalization clears them (none left in runs/place_repair.rst). The keep-out check therefore runs
+  on the legalized placement only (`make check-floorplan`), not in `make test`, which stops at
+  global placement.
 
 ## Test command
 
