@@ -26,19 +26,21 @@ set dbu   [dbu]
 # ------------------------------------------------------------------------------
 
 # The core is sized from the synthesized cells and the macros at the starting
-# utilization. The die is twice as wide as tall, so the core width follows its
-# height and the margin.
+# utilization. The die has a fixed aspect ratio, so the core width follows
+# its height and the margin, and the height solves the quadratic for the area.
 set start_cells  [cell_area]
 set start_macros [macro_area]
 set target_area  [expr {($start_cells + $start_macros) / $utilization}]
 
 set margin      $core_margin
-set core_height [expr {(-$margin + sqrt($margin * $margin + 2.0 * $target_area)) / 2.0}]
+set aspect      $die_aspect
+set linear      [expr {2.0 * $margin * ($aspect - 1.0)}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $target_area)) / (2.0 * $aspect)}]
 
 # The height is a whole number of steps of eight rows, which keeps the north
 # edge on the M4 track grid for the flush macros.
 set core_height [expr {round($core_height / $core_step) * $core_step}]
-set core_width  [expr {2.0 * $core_height + 2.0 * $margin}]
+set core_width  [expr {$aspect * $core_height + $linear}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 
@@ -76,15 +78,23 @@ set outer_plan  [expr {$core_width * (1.0 - $centre_share) / 2.0}]
 set outer_min   [expr {2.0 * $macro_width + $pair_gap + 3.0 * $macro_halo + $front_rows}]
 set outer_width [expr {ceil(max($outer_plan, $outer_min) / $site_width) * $site_width}]
 
+# The ingress and the grant queue get strips of their own at the west and
+# east edges, as wide as the outer macro column and its halo, so that their
+# only rows are the band between the macros in the middle of the edge.
+set edge_width [expr {ceil(($macro_width + $macro_halo) / $site_width) * $site_width}]
+
 set core      [$block getCoreArea]
 set core_x0   [$core xMin]
 set core_x1   [$core xMax]
 set outer_dbu [expr {round($outer_width * $dbu)}]
+set edge_dbu  [expr {round($edge_width * $dbu)}]
 
 set region_spans [dict create \
-    west   [list $core_x0 [expr {$core_x0 + $outer_dbu}]] \
-    centre [list [expr {$core_x0 + $outer_dbu}] [expr {$core_x1 - $outer_dbu}]] \
-    east   [list [expr {$core_x1 - $outer_dbu}] $core_x1]]
+    west_edge [list $core_x0 [expr {$core_x0 + $edge_dbu}]] \
+    west      [list [expr {$core_x0 + $edge_dbu}] [expr {$core_x0 + $outer_dbu}]] \
+    centre    [list [expr {$core_x0 + $outer_dbu}] [expr {$core_x1 - $outer_dbu}]] \
+    east      [list [expr {$core_x1 - $outer_dbu}] [expr {$core_x1 - $edge_dbu}]] \
+    east_edge [list [expr {$core_x1 - $edge_dbu}] $core_x1]]
 
 dict for {name span} $region_spans {
     set region [odb::dbRegion_create $block $name]
@@ -120,7 +130,8 @@ foreach inst [$block getInsts] {
 }
 
 # Top-level glue joins the region that most of its neighbours belong to.
-# Clock, reset and test nets are skipped since they reach every region.
+# Nets of more than 64 pins (clocks, resets, scan enable) are skipped, since
+# they reach every region.
 proc neighbour_region {inst} {
     set votes [dict create]
     foreach iterm [$inst getITerms] {

@@ -12,12 +12,11 @@ set_dont_use $dont_use_cells
 # Global placement
 # ------------------------------------------------------------------------------
 
-# Each region is placed on its own, and the placer raises its target density
-# where its own free-area estimate falls short (GPL-0302). The timing-driven
-# mode is left off. Its kept repairs add buffers that belong to no region,
-# and with virtual repairs it ran 75 minutes at this size and left worse
-# slack after repair_design than plain placement. Timing is repaired after
-# placement instead.
+# Each region is placed in a run of its own at the target density. The
+# timing-driven mode is left off. Its kept repairs add buffers that belong to
+# no region, and with virtual repairs it ran 75 minutes at this size and left
+# worse slack after repair_design than plain placement. Timing is repaired
+# after placement instead.
 global_placement \
     -routability_driven \
     -density $place_density

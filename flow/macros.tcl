@@ -24,9 +24,7 @@ set halo        [expr {round($macro_halo * $dbu)}]
 # the core edge, and the inner one leaves the channel of the pair in front of
 # the outer column's pins and the front rows in front of its own. Width
 # beyond the minimum is shared between the channel and the front rows.
-set west_box   [region_box west]
-set east_box   [region_box east]
-set outer_w    [$west_box getDX]
+set outer_w    [expr {[[region_box west] xMax] - [$core xMin]}]
 set minimum_w  [expr {2 * $macro_w + round(($pair_gap + $front_rows) * $dbu) + 3 * $halo}]
 set spare      [expr {max(0, $outer_w - $minimum_w) / 2}]
 set channel    [expr {round($pair_gap * $dbu) + 2 * $halo + $spare}]
@@ -64,11 +62,10 @@ set slots {
 # Placement
 # ------------------------------------------------------------------------------
 
-set banks [dict create west [dict get $macro_banks west] east [dict get $macro_banks east]]
-set next  [dict create west 0 east 0]
+set next [dict create west 0 east 0]
 
 foreach {side column row orient} $slots {
-    set bank [lindex [dict get $banks $side] [dict get $next $side]]
+    set bank [lindex [dict get $macro_banks $side] [dict get $next $side]]
     dict incr next $side
 
     set found {}
@@ -92,7 +89,6 @@ foreach {side column row orient} $slots {
     if {[$box xMin] != $x || [$box yMin] != $y} {
         error "bank $bank macro moved to ([$box xMin] [$box yMin]) from ($x $y)"
     }
-    [$block findGroup $side] addInst $inst
 }
 
 # ------------------------------------------------------------------------------

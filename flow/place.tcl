@@ -34,6 +34,12 @@ repair_timing -setup
 
 join_regions
 detailed_placement
+
+# A second round recovers the slack that legalization costs
+estimate_parasitics -placement
+repair_timing -setup
+join_regions
+detailed_placement
 optimize_mirroring
 
 check_placement -verbose
@@ -53,6 +59,14 @@ report_checks -path_delay max -corner slow > $report_dir/3_place.setup_path.rpt
 use_derates fast
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/3_place.hold.rpt
 use_derates slow
+
+# Static drop at the slow corner's supply and the default activity, an early
+# view of the grid ahead of the sign-off figure
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow
+}
 
 save_stage 3_place
 write_def $pnr_dir/3_place.def

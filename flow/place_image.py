@@ -25,7 +25,7 @@ config.macro_resolution_mode = 1
 config.produce_regions = True
 config.region_layer = "REGIONS"
 config.produce_routing = False
-config.produce_special_routing = True
+config.produce_special_routing = False
 config.produce_obstructions = True
 config.produce_lef_pins = True
 config.produce_labels = False
@@ -48,7 +48,7 @@ for inst in top.each_inst():
         top.shapes(macros if name.startswith("fakeregfile") else cells).insert(inst.bbox())
 top.clear_insts()
 
-keep = {"CELLS", "MACROS", "REGIONS", "M8", "M9"}
+keep = {"CELLS", "MACROS", "REGIONS"}
 for index in layout.layer_indexes():
     if layout.get_info(index).name not in keep:
         layout.clear_layer(index)
@@ -58,10 +58,8 @@ for index in layout.layer_indexes():
 # ------------------------------------------------------------------------------
 
 styles = {
-    "CELLS":   (0x9db8e0, 0),
+    "CELLS":   (0x6f95cf, 0),
     "MACROS":  (0x404040, 0),
-    "M8":      (0x3c9a3c, 5),
-    "M9":      (0xc08020, 5),
     "REGIONS": (0xe02020, 1),
 }
 

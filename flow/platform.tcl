@@ -6,7 +6,7 @@ set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
 
-# Same flavours as synthesis; the first gives the taps and fill
+# Same flavours as synthesis; the first gives the tie cells
 set vt_flavours   [expr {[info exists ::env(ASAP7_USE_VT)] ? $::env(ASAP7_USE_VT) : "RVT LVT SLVT"}]
 set vt_tags       [lmap vt $vt_flavours { string map {VT ""} $vt }]
 

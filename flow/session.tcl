@@ -18,6 +18,12 @@ proc open_stage {db_file} {
     read_db $db_file
     read_constraints
     source $rc_tcl
+
+    # The platform gives M8 and M9 no resistance, which stops the drop
+    # analysis (PSM-0021); these are the extraction rules' values
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -194,7 +200,6 @@ proc region_cell_area {name} {
                 continue
             }
         } else {
-            set box [$inst getBBox]
             if {![$inst isPlaced] || [region_at {*}[inst_center $inst]] ne $name} {
                 continue
             }
@@ -211,12 +216,13 @@ proc region_density {name} {
 
 # Repair buffers join no group, or the group of a cell they drive, wherever
 # the repair put them. Every cell joins the group of the region its centre
-# lies in and is pulled a micron inside that region's edges, because the
-# legalizer fails a whole group when one cell starts outside its region.
+# lies in and is pulled a tenth of a micron inside that region's edges,
+# because the legalizer fails a whole group when one cell starts outside its
+# region (DPL-0017).
 proc join_regions {} {
     set block  [ord::get_db_block]
     set core   [$block getCoreArea]
-    set margin [dbu]
+    set margin [expr {[dbu] / 10}]
     set joined 0
     set moved  0
     foreach inst [$block getInsts] {
@@ -266,7 +272,12 @@ proc check_macros {} {
     set grid  [$tech getManufacturingGrid]
     set site  [[[lindex [$block getRows] 0] getSite] getWidth]
     set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
-    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[is_macro $inst] ? $inst : ""} }] {}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[is_macro $inst]} {
+            lappend macros $inst
+        }
+    }
     set problems {}
     foreach inst $macros {
         set name [$inst getName]
@@ -495,10 +506,9 @@ proc write_stage_report {stage} {
     lappend lines [format "%-28s %10.2f %%" utilization [expr {100.0 * [core_utilization]}]]
     lappend lines [format "%-28s %10.1f um2" "cell area" [cell_area]]
     lappend lines [format "%-28s %10.1f um2" "core area" [core_area]]
-    foreach name {west centre east} {
-        if {[[ord::get_db_block] findRegion $name] ne "NULL"} {
-            lappend lines [format "%-28s %10.2f %%" "density $name" [expr {100.0 * [region_density $name]}]]
-        }
+    foreach region [[ord::get_db_block] getRegions] {
+        set name [$region getName]
+        lappend lines [format "%-28s %10.2f %%" "density $name" [expr {100.0 * [region_density $name]}]]
     }
     dict for {kind count} [cell_counts] {
         lappend lines [format "%-28s %10d" "count $kind" $count]

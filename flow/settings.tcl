@@ -18,14 +18,17 @@ set utilization_tol 0.01
 set die_aspect      2.0
 set core_margin     2.16
 set core_step       2.16
+# Centre region 92 um of the plan's 176 um core
 set centre_share    0.5227
 set density_limit   0.60
 
 # Units by instance path; top-level glue follows the region of its neighbours
 set region_units {
-    west   {{^u_enq/} {^g_bank\[[0145]\]\.u_bank/}}
-    centre {{^u_bitmap/} {^u_pick/} {^u_replenish/} {^u_reg_block/} {^u_reg_bridge/} {^u_core_reset/} {^u_reg_reset/}}
-    east   {{^u_queue/} {^g_bank\[[2367]\]\.u_bank/}}
+    west_edge {{^u_enq/}}
+    west      {{^g_bank\[[0145]\]\.u_bank/}}
+    centre    {{^u_bitmap/} {^u_pick/} {^u_replenish/} {^u_reg_block/} {^u_reg_bridge/} {^u_core_reset/} {^u_reg_reset/}}
+    east      {{^g_bank\[[2367]\]\.u_bank/}}
+    east_edge {{^u_queue/}}
 }
 
 # ------------------------------------------------------------------------------
@@ -70,8 +73,6 @@ set tap_row_share   0.02
 # Power grid
 # ------------------------------------------------------------------------------
 
-set rail_layers     {M1 M2}
-set strap_layers    {M5 M8 M9}
 set grid_layers     {M8 M9}
 set grid_pin_layer  M9
 

@@ -13,13 +13,15 @@ open_stage $pnr_dir/2_3_pins.odb
 # Tap distance as the platform sets it. Rows are cut a halo's width from every
 # macro, and that cut is the macro keep-out. A placement blockage over the
 # same area would be counted twice by the global placer (GPL-0301).
-set platform_taps [read [open $tapcell_tcl]]
-if {![regexp -- {-distance\s+([0-9.]+)} $platform_taps -> tap_distance]} {
+set file [open $tapcell_tcl]
+set platform_taps [read $file]
+close $file
+if {![regexp -- {-distance\s+([0-9.]+)} $platform_taps -> platform_distance]} {
     error "no tap distance in $tapcell_tcl"
 }
 
 tapcell \
-    -distance       $tap_distance \
+    -distance       $platform_distance \
     -tapcell_master $tap_master \
     -endcap_master  $tap_master \
     -halo_width_x   $macro_halo \
