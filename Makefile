@@ -12,7 +12,7 @@ export PNR_DIR
 
 include flow/synth.mk
 
-.PHONY: floorplan place check-floorplan check-floorplan-bad clean-pnr
+.PHONY: floorplan place cts check-floorplan check-floorplan-bad clean-pnr
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -35,9 +35,12 @@ STAGES = 2_1_floorplan:floorplan:$(SYNTH_NETLIST) \
          2_5_pdn:pdn:$(PNR_DIR)/2_4_taps.odb \
          2_6_scan:scan:$(PNR_DIR)/2_5_pdn.odb \
          3_1_global:global_place:$(PNR_DIR)/2_6_scan.odb \
-         3_place:place:$(PNR_DIR)/3_1_global.odb
+         3_place:place:$(PNR_DIR)/3_1_global.odb \
+         4_1_tree:clock_tree:$(PNR_DIR)/3_place.odb \
+         4_cts:cts:$(PNR_DIR)/4_1_tree.odb
 
 EXTRA_3_1_global = flow/stitch.tcl
+EXTRA_4_cts      = flow/legalize.tcl
 
 define stage_rules
 $(STAMPS)/$(1).sha: $(3) FORCE
@@ -58,9 +61,13 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
+include flow/route.mk
+
 floorplan: $(PNR_DIR)/2_5_pdn.odb
 
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
+
+cts: $(PNR_DIR)/4_cts.odb
 
 $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/place_image.py
 	$(KLAYOUT_PYTHON) flow/place_image.py $(PNR_DIR)/3_place.def $@
@@ -119,3 +126,27 @@ test-flow: $(CI_DB)
 
 # Each own check fails on its bad input
 test-checks: checks-bad check-floorplan-bad
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff signoff-checks signoff-floorplan
+
+# The whole flow to GDS, the sign-off command, and the project's own checks
+# of the finished design with their failure cases. Every step runs, and the
+# target fails at the end if any of them failed.
+signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: checks checks-bad checks-bad-flow signoff-floorplan
+
+# Utilization, region density, keep-outs, pins, macros, chains and routing
+# layers on the finished design
+signoff-floorplan: $(PNR_DIR)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --placed-def $(PNR_DIR)/6_final.def \
+	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
+	    --chains $(PNR_DIR)/scan_chains.txt

@@ -12,18 +12,20 @@ Section numbers refer to the specification.
 ===========
 
 Each finding is listed below with its failing case, its severity, the change
-made or the reason for none, and the test or run that covers it. The last
-column names the coverage only. Results are recorded with the runs.
+made or the reason for none, the test or run that covers it, and the fault
+that takes the fix out again to show that this test needs it (section 2).
+Results are recorded with the runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 7 32 18
+   :widths: 5 34 7 28 15 11
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Fault
    * - O1
      - With tenants 0 and 1 eligible, a first pick level that masks only the
        last winner picks 0, then 1, then 0 again while its first grant is
@@ -32,6 +34,7 @@ column names the coverage only. Results are recorded with the runs.
      - P1 and P2 each mask the winner registered at the start of their cycle,
        and P1 keeps two candidates per group (section 4).
      - ``review_pick``, pick assertion
+     - ``o1_p1_winner_mask``
    * - O2
      - Surplus shares followed the sweep's refill, so weights 3 and 1 split
        1 : 1 under half-load guaranteed traffic, and a surplus tenant without
@@ -41,6 +44,7 @@ column names the coverage only. Results are recorded with the runs.
        ``deficit + (weight << shift)``, and the sweep refills credit only
        (sections 3 and 7).
      - ``review_share``, ``latency`` (surplus-only tenant)
+     - ``o2_surplus_visit``
    * - O3
      - A read-modify-write of a tenant word over the register port puts back
        the credit and backlog it read, undoing grants made in between, so
@@ -49,6 +53,7 @@ column names the coverage only. Results are recorded with the runs.
      - Register writes change one field, merged in B2. ``backlog`` is never
        written from the register port (sections 3 and 5).
      - ``review_share``, ``registers``
+     - ``o3_field_write_merge``
    * - O4
      - The plan counted two spare stages where one remained, and eight queue
        entries give 8/9 of a grant per cycle once two route stages are added.
@@ -57,6 +62,7 @@ column names the coverage only. Results are recorded with the runs.
        latency is 11, the loop 6, and the queue depth one more than the
        pick-to-release span (section 12).
      - ``latency``, ``workload``
+     - ``o4_queue_depth``
    * - O5
      - With a 20-bit backlog, 70 enqueues of 16,000 bytes to one tenant lose
        71,425 bytes without notice.
@@ -65,6 +71,7 @@ column names the coverage only. Results are recorded with the runs.
        tenant and is counted, and the integration notes bound the queue
        manager's outstanding bytes (section 3).
      - ``limits``
+     - ``o5_backlog_saturation``
    * - L1
      - The synchronous reset cannot load registers behind a closed clock gate,
        so the bitmaps are unknown after power-up and keep stale bits after a
@@ -72,6 +79,7 @@ column names the coverage only. Results are recorded with the runs.
      - high
      - The domain reset is ORed into every clock-gate enable (section 10).
      - ``reset_core``, four-state reset simulation (``scripts/reset_xcheck``)
+     - ``l1_gate_reset``, ``l1_gate_reset_four_state``
    * - L2
      - Across a register-domain reset alone, a queued tenant write completes
        afterwards with cleared address and data, and its acknowledge is taken
@@ -82,6 +90,7 @@ column names the coverage only. Results are recorded with the runs.
        abandoned, and the bridge raises a new request only once the
        synchronized acknowledge is low (sections 9 and 10).
      - ``reset_reg``
+     - ``l2_register_reset``
    * - L3
      - The ports go on accepting transfers for up to three cycles after a
        reset input falls, and a short register-reset pulse between two edges
@@ -91,13 +100,15 @@ column names the coverage only. Results are recorded with the runs.
        output gates the port handshake signals. After R2, the ports stop at
        the first clock edge after the input falls (section 10).
      - ``reset_core``, ``reset_reg``
+     - ``l3_reset_capture``
    * - L4
      - Round robin among a bank's requesters gives a sweep visit the slot
        ahead of an enqueue and costs a cycle of the latency margin.
      - medium
      - Fixed priority, with the sweep ahead of an enqueue only when it is
        behind its pace (section 5.3).
-     - ``latency``
+     - ``latency`` (pairs of enqueues in one bank)
+     - ``l4_sweep_turn``
    * - L5
      - A scripted trunk with leaves from the tree builder leaves gated
        branches unbalanced, 84 ps with 72 gates on this kit, against 80 ps of
@@ -107,6 +118,7 @@ column names the coverage only. Results are recorded with the runs.
        balanced after the tree, and port registers stay on ungated leaves
        (sections 11 and 14).
      - ``scripts/clock_skew.tcl``, ``signoff`` clocks check
+     - none (section 2.2)
    * - B1
      - The centre third of the core would hold 35,500 cells in 5,163 um^2,
        86% before scan and repair.
@@ -114,6 +126,7 @@ column names the coverage only. Results are recorded with the runs.
      - The regions are resized, and each region is held to 60% density at the
        start of placement (section 13).
      - ``scripts/check_floorplan.py`` (region density)
+     - ``b1_centre_region``
    * - B2
      - The sign-off cell ceiling of 98,000 lets a synthesized netlist of up to
        147,000 cells pass.
@@ -122,6 +135,7 @@ column names the coverage only. Results are recorded with the runs.
        size requirement is met by setting ``TENANTS`` at the first synthesis,
        and the placed count is reported against 49,000.
      - synthesis cell report
+     - \-
    * - B3
      - Upper clock levels built by the tree builder are trunks too, and would
        route on M4 and M5.
@@ -129,6 +143,7 @@ column names the coverage only. Results are recorded with the runs.
      - Every clock net that drives a buffer, an inverter or a clock gate
        routes on M6 and M7 only (section 14).
      - ``scripts/clock_layers.tcl``
+     - none (section 2.2)
    * - B4
      - The skew and insertion targets are not in the locked limits.
      - \-
@@ -136,6 +151,7 @@ column names the coverage only. Results are recorded with the runs.
        only, while the targets include SRAM clock pins, so the project's own
        script measures them.
      - ``scripts/clock_skew.tcl``
+     - \-
    * - B5
      - The cycle budget was about 100 ps too generous, and a one-cycle pick
        over 1,024 bits does not fit in RVT.
@@ -143,6 +159,7 @@ column names the coverage only. Results are recorded with the runs.
      - The budget is restated at about 915 ps, and the pick has two stages of
        about 12 gate stages each (sections 4 and 15).
      - placed timing at the slow corner
+     - none (section 2.2)
    * - R1
      - Surplus grants can keep one bank busy for milliseconds while its
        tenants keep surplus backlog, so its sweep and its enqueues starve.
@@ -151,6 +168,7 @@ column names the coverage only. Results are recorded with the runs.
        sweep is urgent or its register access is urgent, which bounds every
        wait (sections 5.3 and 12).
      - ``review_hazards``
+     - ``r1_bank_hold``
    * - R2
      - The reset input gated the ports and clock-gate enables directly, so its
        fall drove asynchronous edges into port outputs and gate enables.
@@ -159,12 +177,14 @@ column names the coverage only. Results are recorded with the runs.
        ports stop at the same edge as the logic. A transfer at the first edge
        is taken and then lost (section 10). This replaces part of L3's fix.
      - ``reset_core``, ``reset_reg`` (ports change only at clock edges)
+     - ``r2_reset_output_flop``
    * - R3
      - A register write of weight 0 racing a surplus pick produced a grant of
        zero bytes.
      - medium
      - Every grant whose size is 0 is dropped and counted (section 3).
      - ``review_hazards``
+     - ``r3_zero_grant``
    * - R4
      - The bank logic between the two macros of a pair sat in rows about
        12 um long, too short for a well tap.
@@ -172,7 +192,93 @@ column names the coverage only. Results are recorded with the runs.
      - The gap within a pair is at least 14 um plus the halos, taken from the
        centre region, so every row segment that holds cells has a tap
        (section 13.2).
-     - ``scripts/check_floorplan.py`` (taps), tap rule of ``signoff run
+     - ``scripts/check_floorplan.py`` (pair gap), tap rule of ``signoff run
        --early``
+     - none (section 2.2)
 
 The testbench runs named above are selected with ``+test=NAME``.
+
+2. Faults
+=========
+
+2.1 Faults planted
+------------------
+
+Every high and medium finding whose fix can be taken out again has a fault. Its
+patch in ``tests/cases/faults/`` restores the failing case of the finding and leaves
+the design otherwise working, and its entry in ``signoff/faults.toml`` names
+the run that must then fail. ``signoff run --only faults`` plants each fault in
+a copy of the project and runs that one item, which must pass on a clean copy
+and fail on the faulted one. The faults and the runs that they fail are listed
+below.
+
+=====  ==============================  ================================================  ==================
+ID     Fault                           Patch                                             Fails
+=====  ==============================  ================================================  ==================
+O1     ``o1_p1_winner_mask``           P1 masks no winner                                ``review_pick``
+O2     ``o2_surplus_visit``            a visit spends the deficit alone, and the sweep   ``review_share``
+                                       refills it by ``weight << shift``
+O3     ``o3_field_write_merge``        a field write merges into the word as read,       ``review_share``
+                                       without forwarding
+O4     ``o4_queue_depth``              5 queue entries, one fewer than one pick per      ``workload``
+                                       cycle needs
+O5     ``o5_backlog_saturation``       saturation at 2^20 - 1, with no error or count    ``limits``
+L1     ``l1_gate_reset``               no reset term in the clock-gate enable            ``reset_core``
+L1     ``l1_gate_reset_four_state``    the same patch                                    four-state reset
+                                                                                         check
+L2     ``l2_register_reset``           held request flops reset, no register-domain      ``reset_reg``
+                                       reset in the core, no wait for the acknowledge
+                                       to fall
+L3     ``l3_reset_capture``            plain three-flop synchronizer, ports not gated    ``reset_core``
+L4     ``l4_sweep_turn``               the sweep and the other requesters take turns     ``latency``
+B1     ``b1_centre_region``            centre region a third of the core                 floorplan check,
+                                                                                         regions
+R1     ``r1_bank_hold``                bank hold tied low                                ``review_hazards``
+R2     ``r2_reset_output_flop``        domain reset taken from the second capture flop   ``reset_core``
+R3     ``r3_zero_grant``               surplus grant whenever backlog is left            ``review_hazards``
+=====  ==============================  ================================================  ==================
+
+``b1_centre_region`` patches the flow settings, reruns the floorplan stage and
+fails the region density check of ``scripts/check_floorplan.py``. Its clean
+copy is checked on the flow's own floorplan, so the flow must have built that
+first.
+
+A fault is caught by one run, while a finding may name more. The surplus-only
+tenants of ``latency`` are not slowed by ``o2_surplus_visit``, because the
+short epoch of that run refills their deficit before each enqueue. The
+workload run needs 6 queue entries, and depths of 6 and 7 still give a grant
+rate of 1.0 with ``grant_ready`` always high. The two entries above 6 serve
+stalls of ``grant_ready``, which that run does not apply, so
+``o4_queue_depth`` cuts the queue below 6. ``l2_register_reset`` takes out the
+three parts of the L2 fix together.
+
+Two runs contain a step for their fault. ``reset_reg`` ends with a tenant read
+that the init sweep holds in the core after a short core reset, cut by a
+register reset, so that the next request reaches the core while the old one
+is still there. ``latency`` ends with pairs of idle tenants of one bank,
+enqueued at consecutive edges, and holds every first grant of a pair to the
+11 cycles of the specification, section 12.1. A lost arbitration slot costs
+one cycle, which the bound of 13 would not show.
+
+2.2 Findings without a fault
+----------------------------
+
+The high and medium findings below have no fault, for the reasons given.
+
+=====  ==========================================================================
+ID     Reason
+=====  ==========================================================================
+L5     The gated branches are balanced by the clock-tree stage, and the skew
+       script reads the built tree. A fault would have to rebuild the clock
+       tree and route the block.
+B3     Trunk layers exist only in the routed database, which the clock-layer
+       script reads. Its bad case in ``tests/cases/`` shows that it fails on a
+       trunk below M6.
+B5     The fix is a budget and a pick depth. A one-stage pick would be a rewrite
+       of ``pick_tree`` rather than a patch, and only placed timing at the slow
+       corner would show its failure.
+R4     The floorplan check takes its pair-gap bar from the same flow setting
+       that places the macros, so a smaller ``pair_gap`` moves the bar with it.
+       Rows too short for a tap fail the tap rule of ``signoff run --early``,
+       which a fault would reach only through placement.
+=====  ==========================================================================

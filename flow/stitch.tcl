@@ -117,6 +117,43 @@ proc output_net {flop} {
     return $net
 }
 
+# Synthesis ties each scan output low through a buffer. Once the port has
+# left the net, the buffer and its tie cell drive nothing, and written out as
+# Verilog the leftover net would share the port's name and drive it too.
+proc remove_dead_driver {net} {
+    if {$net eq "NULL" || [$net getBTermCount] > 0} {
+        return
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        return
+    }
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+            error "scan output net [$net getName] is driven by [$inst getName]"
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_driver $input
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
 set chain_file [open $pnr_dir/scan_chains.txt w]
 puts $chain_file "# chain  position  instance"
 
@@ -141,21 +178,10 @@ foreach chain $chains {
         incr position
     }
 
-    # The port's tie cell from synthesis goes along with its net
     set old [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$old ne "NULL" && [$old getBTermCount] == 0} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[$old getITermCount] == 0} {
-            odb::dbNet_destroy $old
-        }
-    }
+    remove_dead_driver $old
     incr index
 }
 close $chain_file

@@ -9,6 +9,7 @@ SYNTH_DIR         := build/synth
 SYNTH_NETLIST     := $(SYNTH_DIR)/ivory_sch.synth.v
 SYNTH_RESULTS     := $(SYNTH_DIR)/results/asap7/ivory_sch/base
 SYNTH_SETTINGS    := $(SYNTH_DIR)/settings.txt
+SYNTH_STAMP       := $(SYNTH_DIR)/inputs.sha
 SYNTH_SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # The platform sets DONT_USE_CELLS outright, so the list goes on the command
@@ -35,8 +36,12 @@ $(SYNTH_SETTINGS): synth-settings
 	@mkdir -p $(@D)
 	@echo "TENANTS=$(TENANTS)" | cmp -s - $@ || echo "TENANTS=$(TENANTS)" > $@
 
-$(SYNTH_NETLIST): design.json $(SYNTH_SOURCES) constraints/func.sdc constraints/derates.tcl \
-                  flow/synth/config.mk flow/synth.mk $(SYNTH_SETTINGS)
+# Synthesis restarts when the content of its inputs changes, not their dates
+$(SYNTH_STAMP): $(SYNTH_SETTINGS) FORCE
+	@sh flow/stamp.sh $@ design.json $(SYNTH_SOURCES) constraints/func.sdc constraints/derates.tcl \
+	    flow/synth/config.mk flow/synth.mk $(SYNTH_SETTINGS)
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@test -n "$(FLOW_HOME)" || { echo "synth: FLOW_HOME is not set"; exit 1; }
 	@test -n "$(SYNTH_SOURCES)" || { echo "synth: no RTL list in design.json"; exit 1; }
 	$(SYNTH_ORFS) clean_synth

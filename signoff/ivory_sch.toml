@@ -2,7 +2,7 @@
 # ivory_sch.toml  Sign-off configuration of the ivory_sch block
 # ==============================================================================
 
-include = "signoff/ivory_sch.limits.toml"
+include = ["signoff/ivory_sch.limits.toml", "signoff/faults.toml"]
 design  = "design.json"
 
 [files]
@@ -77,3 +77,72 @@ input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 3.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The flow swaps every functional flop for its scan twin after the power grid
+# and stitches the chains after global placement. Netlists are compared with
+# the scan enable and test mode held low, and scan_out is tied low until the
+# chains are stitched.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops and chains are added by the physical flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Reset inputs
+# Functional mode only. The shift constraints hold both reset inputs released,
+# so they start no crossing there.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset input acts at once on the two capture stages of its own reset_sync, whose output flop gives the domain reset"
+
+# Register request, clk_reg to clk_core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge/req_flag*"]
+reason = "request flag of the four-phase register handshake, into u_req_sync of reg_block"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge/req_write*", "u_reg_bridge/req_addr*", "u_reg_bridge/req_wdata*"]
+reason = "held command, copied once through the command clock gate that the synchronized request flag opens"
+
+# Register-domain reset state, clk_reg to clk_core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_reset/rst_q_n*"]
+reason = "clk_reg domain reset, into u_reg_reset_sync of reg_block, which abandons a pending access"
+
+# Register acknowledge, clk_core to clk_reg
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_block/ack_flag*"]
+reason = "acknowledge flag of the register handshake, into u_ack_sync of reg_bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block/ack_rdata*"]
+reason = "held read data, sampled into reg_rdata only under the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Functional workload at the typical corner, over the stretch of sustained
+# traffic that the run measures. The grid is fed at its own M9 pins, because
+# the block's drop limit applies there and the chip grid adds its own share.
+[power]
+mode     = "func"
+corner   = "TT"
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"

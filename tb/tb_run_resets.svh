@@ -281,4 +281,31 @@
     traffic_on = 1'b0;
     wait_drained(20000, parked);
     check_drained_state(traffic, "reset_reg");
+
+    // Indirect read held back by the init sweep and cut by a register reset.
+    // The sweep keeps the read in the core until well after the register
+    // domain is released, so the next request arrives while it is still there.
+    core_reset_pulse(0);
+    wait_core_release();
+    reg_point();
+    reg_raise(1'b0, ADDR_WORD_LO, 32'h0);
+    reg_point();
+    reg_point();
+    #(REG_PERIOD * 0.31);
+    rst_reg_n        = 1'b0;
+    reg_req          = 1'b0;
+    reg_read_pending = 1'b0;
+    #(REG_PERIOD * 1.7);
+    rst_reg_n = 1'b1;
+    wait_reg_release();
+    if (!init_pending) fail("init sweep over before the request that follows the register reset");
+    reg_raise(1'b0, ADDR_ID, 32'h0);
+    reg_await(REG_ACK_LIMIT, acked, data);
+    if (!acked || data !== ID_VALUE) begin
+      fail($sformatf("read after a tenant read cut in the init sweep: acknowledge %0b, ID 0x%08h",
+                     acked, data));
+    end
+    reg_lower();
+    wait_init_done();
+    expect_word(0, RESET_WORD, "tenant read after the one cut during the init sweep");
   endtask

@@ -100,8 +100,11 @@
     core_wait(WORKLOAD_WARMUP);
     enqueues     = mirror_enq;
     grants       = mirror_grants;
+    // The power window is the measured stretch of sustained traffic
     rate_measure = 1'b1;
+    $display("FIGURE power_from_ns %0.1f", $realtime);
     core_wait(WORKLOAD_CYCLES);
+    $display("FIGURE power_to_ns %0.1f", $realtime);
     rate_measure = 1'b0;
     traffic_on   = 1'b0;
     note($sformatf("%0d enqueues, %0d grants and %0d eligible tenants at the end of %0d cycles",
@@ -128,12 +131,24 @@
   // ---------------------------------------------------------------------------
 
   localparam int LATENCY_TENANTS = 48;
+  localparam int LATENCY_PAIRS   = 16;
+  localparam int PIPELINE_CYCLES = 11;
+
+  // First tenant of two idle rows in one bank, neither of them used before
+  function automatic int idle_pair(input int bank, input int used [$]);
+    for (int row = 0; row + 1 < tenant_count / BANKS; row++) begin
+      int tenant = BANKS * row + bank;
+      if (!(tenant inside {used}) && !(tenant + BANKS inside {used})) return tenant;
+    end
+    return -1;
+  endfunction
 
   // The shortest epoch keeps the sweep busy in every bank while the idle
-  // tenants are enqueued one at a time.
+  // tenants are enqueued one at a time, and then in pairs.
   task automatic run_latency;
-    int tenants [$];
-    int epoch_floor = tenant_count / BANKS + 8;
+    int     tenants [$];
+    int     epoch_floor = tenant_count / BANKS + 8;
+    longint single_max;
 
     spread_tenants(LATENCY_TENANTS, 11, tenants);
     reg_wr(ADDR_EPOCH_LEN, 32'(epoch_floor));
@@ -166,15 +181,47 @@
                        tenant, backlog[tenant], waited));
       end
     end
+    single_max  = latency_max;
+    latency_max = 0;
+
+    // Two idle tenants of one bank enqueued at consecutive edges, each with
+    // one surplus visit of at most 32 bytes. The sweep keeps its pace in a
+    // bank this quiet, so it never goes ahead of the second enqueue, and both
+    // grants take exactly the pipeline's 11 cycles.
+    for (int p = 0; p < LATENCY_PAIRS; p++) begin
+      int first = idle_pair(p % BANKS, tenants);
+      int pair [2];
+      int waited = 0;
+      pair = '{first, first + BANKS};
+      tenants.push_back(pair[0]);
+      tenants.push_back(pair[1]);
+      core_wait($urandom_range(epoch_floor, 8));
+      foreach (pair[m]) enq_push(pair[m], $urandom_range(32, 1));
+      enq_wait_empty(20);
+      while (backlog[pair[0]] + backlog[pair[1]] != 0 && waited < 200) begin
+        core_point();
+        waited++;
+      end
+      if (backlog[pair[0]] + backlog[pair[1]] != 0) begin
+        fail($sformatf("tenants %0d and %0d still hold bytes after %0d cycles", pair[0], pair[1],
+                       waited));
+      end
+    end
     latency_track = 1'b0;
     core_wait(16);
 
-    note($sformatf("%0d first grants, %0d to %0d cycles", latency_count, latency_min,
+    note($sformatf("%0d first grants, %0d to %0d cycles, pairs in one bank at most %0d",
+                   latency_count, latency_min, single_max > latency_max ? single_max : latency_max,
                    latency_max));
-    if (latency_count != LATENCY_TENANTS) begin
+    if (latency_count != LATENCY_TENANTS + 2 * LATENCY_PAIRS) begin
       fail($sformatf("%0d first grants measured, expected %0d", latency_count,
-                     LATENCY_TENANTS));
+                     LATENCY_TENANTS + 2 * LATENCY_PAIRS));
     end
+    if (latency_max > PIPELINE_CYCLES) begin
+      fail($sformatf("first grant of a tenant enqueued in a pair after %0d cycles, above %0d",
+                     latency_max, PIPELINE_CYCLES));
+    end
+    if (single_max > latency_max) latency_max = single_max;
     $display("FIGURE first_grant_cycles %0d", latency_max);
     check_counters("latency");
     reg_expect(ADDR_DROP_COUNT, 32'h0, "latency, DROP_COUNT");

@@ -1,0 +1,170 @@
+# ==============================================================================
+# cts.tcl  Branch balancing and repair after the clock tree
+# ==============================================================================
+
+source flow/session.tcl
+source flow/legalize.tcl
+
+open_stage $pnr_dir/4_1_tree.odb
+
+set_dont_use $dont_use_cells
+set block  [ord::get_db_block]
+
+set setup_margin        5
+set hold_margin         5
+set hold_buffer_percent 20
+set balance_cell        BUFx4_ASAP7_75t_L
+set balance_step        25.0
+set balance_limit       8
+
+# ------------------------------------------------------------------------------
+# Constraints with the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree once the flag is
+# set, so the constraints are read again here before any repair
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup -corner slow > $report_dir/4_cts.skew.rpt
+write_stage_report 4_cts_tree
+
+# ------------------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------------------
+
+# Latest clk_core arrival at a pin, slow corner, in ps
+proc clock_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    set clock [sta::find_clock clk_core]
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ clk_core \^ \(clock prop} [$path tag]]} {
+            continue
+        }
+        set time [expr {([$path arrival] - [$clock time rise]) * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Register clock pins below a net, split by whether a clock gate lies on the
+# way, through buffers, clock gates and the SRAM buffers
+proc tree_sinks {net gated} {
+    set found [dict create free {} gated {}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            # The tree builder's dummy loads drive nothing
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set below [tree_sinks $output $gated]
+        } elseif {[string match ICG* $master]} {
+            set below [tree_sinks [[$inst findITerm GCLK] getNet] 1]
+        } else {
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set below [dict create free {} gated {}]
+            dict lappend below [expr {$gated ? "gated" : "free"}] $name
+        }
+        dict for {kind pins} $below {
+            dict set found $kind [concat [dict get $found $kind] $pins]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Below each tap the tree builder makes one tree for the clock gates and one
+# for the registers, and the gated registers come later by the gate and its
+# own tree. Buffers ahead of the register tree's root delay the free
+# registers and SRAM pins until the two means lie within half a buffer.
+foreach side {west centre east} {
+    set tap_net  [$block findNet clk_core_tap_$side]
+    set regs_net [$block findNet clk_core_tap_${side}_regs]
+    if {$regs_net eq "NULL"} {
+        error "no register tree below tap $side"
+    }
+    set regs_root [[$regs_net getFirstOutput] getInst]
+    set sinks [tree_sinks $tap_net 0]
+    set free  [dict get $sinks free]
+    set gated [dict get $sinks gated]
+
+    set input [$regs_root findITerm A]
+    lassign [inst_center $regs_root] x y
+    set added 0
+    while {1} {
+        set gap [expr {[mean_arrival $gated] - [mean_arrival $free]}]
+        if {$added == 0} {
+            set step $balance_step
+        }
+        if {$gap < $step / 2.0 || $added >= $balance_limit} {
+            break
+        }
+        set before [mean_arrival $free]
+        set net [$input getNet]
+        insert_buffer -net [$net getName] -load_pins [list [$regs_root getName]/A] \
+            -buffer_cell $balance_cell -location [list [expr {$x / [dbu]}] [expr {$y / [dbu]}]] \
+            -buffer_name clk_core_balance_${side}_$added
+        incr added
+        set step [expr {[mean_arrival $free] - $before}]
+    }
+    puts [format "cts: tap %-6s %4d free %4d gated, gap %.1f ps after %d balance buffers" \
+        $side [llength $free] [llength $gated] $gap $added]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+legalize 4_cts
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_percent
+legalize 4_cts
+optimize_mirroring
+
+check_placement -verbose
+check_macros
+check_taps
+check_constraints
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+write_stage_report 4_cts
+report_clock_skew -setup -corner slow >> $report_dir/4_cts.skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/4_cts.setup.rpt
+report_checks -path_delay max -corner slow > $report_dir/4_cts.setup_path.rpt
+use_derates fast
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/4_cts.hold.rpt
+report_checks -path_delay min -corner fast > $report_dir/4_cts.hold_path.rpt
+use_derates slow
+
+save_stage 4_cts
+write_def $pnr_dir/4_cts.def

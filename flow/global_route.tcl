@@ -1,0 +1,107 @@
+# ==============================================================================
+# global_route.tcl  Global routing, antennas and routed timing
+# ==============================================================================
+
+source flow/session.tcl
+source scripts/clock_network.tcl
+
+set clock_tree_built 1
+open_stage $pnr_dir/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# Clock nets route on M6 and M7. The router applies this range only to clock
+# nets that reach no register clock pin, so a net that drives a clock gate or
+# a buffer beside registers is routed as a signal.
+set_routing_layers -signal $signal_layers -clock M6-M7
+
+# M2 carries the rails and most pin access, so it keeps the largest reserve
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M7 0.20
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# Pin access is not run here, because the detailed router computes it afresh.
+# Any overflow that remains stops the router with an error.
+global_route \
+    -congestion_report_file $report_dir/5_1_grt.congestion.rpt \
+    -verbose
+
+# ------------------------------------------------------------------------------
+# Clock trunks
+# ------------------------------------------------------------------------------
+
+# Trunk nets whose global route leaves M6 and M7 are listed ahead of the
+# layer check on the routed database. Lengths come indexed by layer number.
+set trunk_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+set routing_layers {}
+set header [format "%-48s" Net]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $trunk_level + 1} {
+        lappend routing_layers $layer
+        append header [format " %8s" [$layer getName]]
+    }
+}
+
+set trunk_file [open $report_dir/5_1_grt.trunks.rpt w]
+puts $trunk_file $header
+set trunks 0
+set trunks_low 0
+foreach entry [dict get [clock_network clk_core] nets] {
+    lassign $entry net trunk
+    if {!$trunk} {
+        continue
+    }
+    incr trunks
+    set lengths [grt::route_layer_lengths $net]
+    set line [format "%-48s" [$net getName]]
+    set low 0.0
+    foreach layer $routing_layers {
+        set length [expr {double([lindex $lengths [$layer getNumber]]) / [dbu]}]
+        append line [format " %8.1f" $length]
+        if {[$layer getRoutingLevel] < $trunk_level} {
+            set low [expr {$low + $length}]
+        }
+    }
+    if {$low > 0.0} {
+        incr trunks_low
+        append line "  below M6"
+    }
+    puts $trunk_file $line
+}
+close $trunk_file
+puts "clock trunks: $trunks_low of $trunks nets have global routes below M6"
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The kit states no antenna rules and has no diode cell, so any violation
+# found here means the rules changed and has to be looked at
+set antenna_nets [check_antennas -report_file $report_dir/5_1_grt.antenna.rpt]
+puts "antennas: $antenna_nets nets in violation"
+if {$antenna_nets > 0} {
+    error "$antenna_nets nets break antenna rules"
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+write_stage_report 5_1_grt
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/5_1_grt.setup.rpt
+report_checks -path_delay max -corner slow > $report_dir/5_1_grt.setup_path.rpt
+use_derates fast
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/5_1_grt.hold.rpt
+use_derates slow
+
+save_stage 5_1_grt

@@ -1,0 +1,47 @@
+# ==============================================================================
+# route.mk  Routing, finishing and GDS stages
+# ==============================================================================
+
+.PHONY: route gds
+
+# Stage, script, previous database
+ROUTE_STAGES = 5_1_grt:global_route:$(PNR_DIR)/4_cts.odb \
+               5_2_route:detail_route:$(PNR_DIR)/5_1_grt.odb \
+               6_final:finish:$(PNR_DIR)/5_2_route.odb
+
+EXTRA_5_1_grt = scripts/clock_network.tcl
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+# The final stage writes its DEF and netlists beside the database
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.pg.v: $(PNR_DIR)/6_final.odb ;
+
+route: $(PNR_DIR)/6_final.odb $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png
+
+gds: $(PNR_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/5_1_grt.odb flow/congestion_image.py
+	$(KLAYOUT_PYTHON) flow/congestion_image.py $(PNR_DIR)/reports/5_1_grt.congestion.csv \
+	    $(PNR_DIR)/5_1_grt.def $@
+
+$(PNR_DIR)/route.png: $(PNR_DIR)/6_final.def flow/route_image.py
+	$(KLAYOUT_PYTHON) flow/route_image.py $(PNR_DIR)/6_final.def $@
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/stream_gds.py
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "pnr: 6_final.gds"
+	@if $(KLAYOUT_PYTHON) flow/stream_gds.py $(PNR_DIR)/6_final.def $@ > $(PNR_DIR)/logs/6_gds.log 2>&1; then \
+	    grep '^stream:' $(PNR_DIR)/logs/6_gds.log; \
+	else \
+	    tail -n 20 $(PNR_DIR)/logs/6_gds.log; \
+	    echo "pnr: 6_final.gds failed, see $(PNR_DIR)/logs/6_gds.log"; \
+	    exit 1; \
+	fi
