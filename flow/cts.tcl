@@ -95,42 +95,61 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# Delay buffers are added ahead of one pin until the mean arrival of a group
+# of sinks comes within half a buffer of the target
+proc delay_group {pin x y prefix sinks target} {
+    set inst_name [lindex [split $pin /] 0]
+    set added 0
+    set step  $::balance_step
+    while {1} {
+        set mean [mean_arrival $sinks]
+        if {$target - $mean < $step / 2.0 || $added >= $::balance_limit} {
+            break
+        }
+        set net [[[$::block findInst $inst_name] findITerm A] getNet]
+        insert_buffer -net [$net getName] -load_pins [list $pin] \
+            -buffer_cell $::balance_cell -location [list [expr {$x / [dbu]}] [expr {$y / [dbu]}]] \
+            -buffer_name ${prefix}_$added
+        incr added
+        set step [expr {[mean_arrival $sinks] - $mean}]
+    }
+    return [list $added [expr {$target - [mean_arrival $sinks]}]]
+}
+
 # Below each tap the tree builder makes one tree for the clock gates and one
 # for the registers, and the gated registers come later by the gate and its
-# own tree. Buffers ahead of the register tree's root delay the free
-# registers and SRAM pins until the two means lie within half a buffer.
+# own tree. The latest tap's gated registers set the target. Buffers ahead
+# of a tap delay the whole tap until its gated registers reach the target,
+# and buffers ahead of its register tree's root then delay the free
+# registers and the SRAM pins.
+set groups [dict create]
 foreach side {west centre east} {
-    set tap_net  [$block findNet clk_core_tap_$side]
     set regs_net [$block findNet clk_core_tap_${side}_regs]
     if {$regs_net eq "NULL"} {
         error "no register tree below tap $side"
     }
-    set regs_root [[$regs_net getFirstOutput] getInst]
-    set sinks [tree_sinks $tap_net 0]
-    set free  [dict get $sinks free]
-    set gated [dict get $sinks gated]
+    dict set groups $side [tree_sinks [$block findNet clk_core_tap_$side] 0]
+}
+set target 0.0
+foreach side {west centre east} {
+    set target [expr {max($target, [mean_arrival [dict get $groups $side gated]])}]
+}
+puts [format "cts: target mean arrival %.1f ps" $target]
 
-    set input [$regs_root findITerm A]
+foreach side {west centre east} {
+    set gated [dict get $groups $side gated]
+    set free  [dict get $groups $side free]
+
+    set tap [$block findInst clk_core_tap_$side]
+    lassign [inst_center $tap] x y
+    lassign [delay_group clk_core_tap_$side/A $x $y clk_core_delay_$side $gated $target] tap_added tap_gap
+
+    set regs_root [[[$block findNet clk_core_tap_${side}_regs] getFirstOutput] getInst]
     lassign [inst_center $regs_root] x y
-    set added 0
-    while {1} {
-        set gap [expr {[mean_arrival $gated] - [mean_arrival $free]}]
-        if {$added == 0} {
-            set step $balance_step
-        }
-        if {$gap < $step / 2.0 || $added >= $balance_limit} {
-            break
-        }
-        set before [mean_arrival $free]
-        set net [$input getNet]
-        insert_buffer -net [$net getName] -load_pins [list [$regs_root getName]/A] \
-            -buffer_cell $balance_cell -location [list [expr {$x / [dbu]}] [expr {$y / [dbu]}]] \
-            -buffer_name clk_core_balance_${side}_$added
-        incr added
-        set step [expr {[mean_arrival $free] - $before}]
-    }
-    puts [format "cts: tap %-6s %4d free %4d gated, gap %.1f ps after %d balance buffers" \
-        $side [llength $free] [llength $gated] $gap $added]
+    lassign [delay_group [$regs_root getName]/A $x $y clk_core_balance_$side $free $target] regs_added regs_gap
+
+    puts [format "cts: tap %-6s %4d gated %4d free, %d and %d buffers, %.1f and %.1f ps short of the target" \
+        $side [llength $gated] [llength $free] $tap_added $regs_added $tap_gap $regs_gap]
 }
 
 # ------------------------------------------------------------------------------
@@ -142,7 +161,7 @@ legalize 4_cts
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -allow_setup_violations \
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
     -max_buffer_percent $hold_buffer_percent
 legalize 4_cts
 optimize_mirroring

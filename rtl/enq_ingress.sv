@@ -16,7 +16,13 @@ module enq_ingress #(
   output logic        head_valid,
   output logic [9:0]  head_tenant,
   output logic [13:0] head_bytes,
-  input  logic        head_ack,
+  input  logic        init_active,
+  input  logic        pick_valid,
+  input  logic [2:0]  pick_bank,
+  input  logic [7:0]  sweep_urgent,
+  input  logic        reg_urgent,
+  input  logic [2:0]  reg_bank,
+  output logic        head_ack,
   output logic [7:0]  enq_hold,
   output logic        enq_event,
   output logic        range_event
@@ -42,6 +48,23 @@ module enq_ingress #(
   assign in_range  = ({1'b0, enq_tenant} < 11'(TENANTS));
   assign push      = handshake & in_range;
   assign pop       = head_full & head_ack;
+
+  // ---------------------------------------------------------------------------
+  // Bank acceptance
+  // ---------------------------------------------------------------------------
+
+  // The head's bank takes it when nothing of higher priority claims that bank
+  // in the cycle. The bank arbitrates from the same inputs, and deciding it
+  // here keeps the pick and sweep registers in the centre off a path through
+  // the far bank.
+  logic [2:0] head_bank;
+  logic       bank_claimed;
+
+  assign head_bank    = head_tenant[2:0];
+  assign bank_claimed = (pick_valid & (pick_bank == head_bank)) |
+                        sweep_urgent[head_bank] |
+                        (reg_urgent & (reg_bank == head_bank));
+  assign head_ack     = head_full & ~init_active & ~bank_claimed;
 
   // ---------------------------------------------------------------------------
   // Two entries

@@ -157,21 +157,27 @@ module ivory_sch #(
   enq_ingress #(
     .TENANTS (TENANTS)
   ) u_enq (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .init_done   (init_done),
-    .enq_valid   (enq_valid),
-    .enq_tenant  (enq_tenant),
-    .enq_bytes   (enq_bytes),
-    .enq_ready   (enq_ready),
-    .head_valid  (head_valid),
-    .head_tenant (head_tenant),
-    .head_bytes  (head_bytes),
-    .head_ack    (head_ack),
-    .enq_hold    (enq_hold),
-    .enq_event   (enq_event),
-    .range_event (range_event)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .init_done    (init_done),
+    .enq_valid    (enq_valid),
+    .enq_tenant   (enq_tenant),
+    .enq_bytes    (enq_bytes),
+    .enq_ready    (enq_ready),
+    .head_valid   (head_valid),
+    .head_tenant  (head_tenant),
+    .head_bytes   (head_bytes),
+    .init_active  (init_active),
+    .pick_valid   (pick_valid),
+    .pick_bank    (pick_tenant[2:0]),
+    .sweep_urgent (sweep_valid & sweep_urgent),
+    .reg_urgent   (reg_tn_valid & reg_tn_urgent),
+    .reg_bank     (reg_tn_tenant[2:0]),
+    .head_ack     (head_ack),
+    .enq_hold     (enq_hold),
+    .enq_event    (enq_event),
+    .range_event  (range_event)
   );
 
   // ---------------------------------------------------------------------------
@@ -240,7 +246,13 @@ module ivory_sch #(
     end
   end
 
-  assign head_ack    = |bank_enq_ack;
+  // The ingress and the head's bank decide the enqueue from the same inputs
+  always_ff @(posedge clk_core) begin
+    if (core_rst_n) begin
+      assert (head_ack == |bank_enq_ack);
+    end
+  end
+
   assign reg_tn_ack  = |bank_reg_tn_ack;
   assign reg_tn_done = |bank_reg_tn_done;
   assign gnt_valid   = |bank_gnt_valid;

@@ -91,3 +91,12 @@ build   = "env PNR_DIR=build/pnr THREADS=4 openroad -exit -no_init -threads 4 fl
 needs   = ["build/synth/ivory_sch.synth.v", "build/pnr/2_1_floorplan.def"]
 command = "python3 scripts/check_floorplan.py --only regions --start-def build/pnr/2_1_floorplan.def --placed-def build/pnr/2_1_floorplan.def"
 says    = "FAIL centre density"
+
+# ------------------------------------------------------------------------------
+# RTL, caught by the ingress acknowledge assertion
+# ------------------------------------------------------------------------------
+
+# Ingress acknowledge without the urgent sweep
+[[fault]]
+patch = "tests/cases/faults/enq_ack_sweep.patch"
+fails = "bench"
