@@ -99,8 +99,8 @@ include flow/checks.mk
 
 SIGNOFF_CONFIG := signoff/ivory_sch.toml
 CI_DIR         := build/ci
-CI_DB          := $(PNR_DIR)/3_1_global.odb
-CI_DEF         := $(PNR_DIR)/3_1_global.def
+CI_DB          := $(PNR_DIR)/3_place.odb
+CI_DEF         := $(PNR_DIR)/3_place.def
 
 .PHONY: test test-model test-function test-flow test-checks
 
@@ -115,14 +115,13 @@ test-model:
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# Synthesis and the flow through global placement, its constraints and taps,
-# and the floorplan targets
+# Synthesis and the flow through placement, its constraints and taps, and
+# every floorplan target on the legalized placement, keep-outs included
 test-flow: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out $(CI_DIR)/early
 	$(PYTHON) scripts/check_floorplan.py --placed-def $(CI_DEF) \
 	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
-	    --chains $(PNR_DIR)/scan_chains.txt \
-	    --only utilization regions pins macros scan layers
+	    --chains $(PNR_DIR)/scan_chains.txt
 
 # Each own check fails on its bad input
 test-checks: checks-bad check-floorplan-bad
