@@ -3,18 +3,28 @@ Ivory-SCH runs
 ==============
 
 Each run that decided something is listed below, failed ones too. Slack is at
-the slow corner with the long-life derates, before the clock tree (ideal
-clocks) and with wires estimated from placement. Hold is the worst hold slack
-at the fast corner. Overflow and DRC need routing, which no run has reached.
+the slow corner with the long-life derates, with ideal clocks before the
+clock tree and propagated clocks after it, and with wires estimated from
+placement or from the global routes. Hold is the worst hold slack at the fast
+corner. Overflow is the global router's, DRC the detailed router's count.
 Area is standard-cell area without the macros.
 
-====================  =============  ============  ==========  =========  ========  ===  ===============  ==================
-Run                   Stage reached  WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC  Area (um2)       Record
-====================  =============  ============  ==========  =========  ========  ===  ===============  ==================
-synth, 1,024 tenants  synthesis      -4.9          -4.9        -1.1       n/a       n/a  9,973            synth_tenants.rst
-synth, 512 tenants    synthesis      n/a           n/a         n/a        n/a       n/a  7,708            synth_tenants.rst
-synthesis settings    synthesis      +155 to +271  n/a         n/a        n/a       n/a  9,733 to 10,510  synth_settings.rst
-place, 1,024 tenants  global place   -1,960.2      -1,470,824  -0.2       n/a       n/a  11,624           place_first.rst
-place, 512 tenants    global place   -990.3        -810,784    -9.3       n/a       n/a  8,174            place_first.rst
-place, 512 tenants    placed         -34.6         -161.0      -1.6       n/a       n/a  8,816            place_repair.rst
-====================  =============  ============  ==========  =========  ========  ===  ===============  ==================
+====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================
+Run                   Stage reached   WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)       Record
+====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================
+synth, 1,024 tenants  synthesis       -4.9          -4.9        -1.1       n/a       n/a    9,973            synth_tenants.rst
+synth, 512 tenants    synthesis       n/a           n/a         n/a        n/a       n/a    7,708            synth_tenants.rst
+synthesis settings    synthesis       +155 to +271  n/a         n/a        n/a       n/a    9,733 to 10,510  synth_settings.rst
+place, 1,024 tenants  global place    -1,960.2      -1,470,824  -0.2       n/a       n/a    11,624           place_first.rst
+place, 512 tenants    global place    -990.3        -810,784    -9.3       n/a       n/a    8,174            place_first.rst
+place, 512 tenants    placed          -34.6         -161.0      -1.6       n/a       n/a    8,816            place_repair.rst
+edge regions          placed          -16.6         -32.3       +0.6       n/a       n/a    8,797            place_edges.rst
+first clock tree      clock tree      -39.6         -1,154      +4.5       n/a       n/a    9,309            cts_first.rst
+first clock tree      global route    -111.8        -8,034      -8.4       0         n/a    9,309            cts_first.rst
+first clock tree      detailed route  n/a           n/a         n/a        0         1,037  9,309            route_first.rst
+one balance target    clock tree      -3.6          -15.6       +4.5       n/a       n/a    9,283            cts_balance.rst
+one balance target    global route    -48.2         -3,412      -1.5       0         n/a    9,283            cts_balance.rst
+frozen RTL            placed          -1.9          -1.9        +0.1       n/a       n/a    8,819            cts_balance.rst
+frozen RTL            clock tree      -13.9         -14.3       +3.6       n/a       n/a    9,334            cts_balance.rst
+frozen RTL            global route    -66.4         -5,198      -21.8      0         n/a    9,334            cts_balance.rst
+====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

@@ -12,73 +12,116 @@ table is doc/design_review.rst and the integration notes are doc/integration.rst
 
 ![Placed layout of the 512-tenant netlist](runs/place.png)
 
-The picture shows the repaired and legalized placement of runs/place_repair.rst: eight SRAM
-macros in pairs flush with the north and south edges of the outer regions, bank logic in the
-18 um channels and in front of the pin edges, and the bitmaps and pick trees in the centre.
+The picture shows the repaired and legalized placement of runs/place_edges.rst: eight SRAM
+macros in pairs flush with the north and south edges of the outer regions, the ingress and the
+grant queue in strips of their own at the west and east edges, bank logic in the 18 um channels
+and in front of the pin edges, and the bitmaps and pick trees in the centre.
 
 ## Status
 
-The block is not signed off. It has been synthesized, placed and repaired; the clock tree,
-routing, GDS and the sign-off run have not been done. The figures below
-come from commit 97c25ef and the runs named. The bench, coverage and mutant figures are
-from `make test` on a clean checkout (17 min 40 s).
+The block is not signed off. The flow runs from synthesis through the clock tree and global
+routing. The first detailed route did not converge within its session, so there is no GDS and
+no run of `signoff run` on a finished design yet. The RTL is frozen at commit 842c881 (section
+RTL freeze below).
+
+The figures below come from this commit's RTL and flow unless a run record of an older flow is
+named. The bench, coverage and mutant figures are from `signoff run --only
+lock,design,bench,coverage,mutants` on this RTL, and `make test` passes on a clean checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Grant rate with at least eight eligible tenants | 1.0 | 1.0 | bench `workload` (signoff bench) |
-| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | bench `latency` (signoff bench) |
-| Bench runs | all pass | 11 of 11 | `signoff run --only lock,design,bench` |
-| Coverage of lines and branches | 90% | 97.6% of lines, 96.3% of branches | `signoff run --only coverage` |
+| Grant rate with at least eight eligible tenants | 1.0 | 1.0 | bench `workload` |
+| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | bench `latency` |
+| Bench runs | all pass | 15 of 15 items | `signoff run --only lock,design,bench` |
+| Coverage of lines and branches | 90% | 98.0% of lines, 97.0% of branches | `signoff run --only coverage` |
 | Mutants, all / control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
+| Review fixes removed one at a time | each caught | 14 of 14, and the ingress assertion fault | `signoff run --only faults`, doc/design_review.rst |
 | Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
-| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,520 | runs/synth_tenants.rst |
-| Cells, 512 tenants, globally placed | plan about 49,000 | 68,084 | runs/place_first.rst |
-| Cells, 512 tenants, placed and repaired | plan about 49,000 | 74,183 | runs/place_repair.rst |
-| Starting utilization | 52% | 51.7% | runs/place_first.rst |
-| Region density at placement start | at most 60% | 50.0%, 50.9%, 54.3% | runs/place_first.rst |
-| Region density placed (west, centre, east) | reported | 54.4%, 55.1%, 57.3% | runs/place_repair.rst |
-| Setup at SS, 800 MHz, derated, placed | -62 ps or better at this stage | -34.6 ps WNS, -161 ps TNS (ideal clocks) | runs/place_repair.rst |
-| Setup at SS, signed off | clean | not run | needs the clock tree and routing |
-| Hold at both corners, placed | clean | +11.8 ps at SS, -1.6 ps at FF (ideal clocks) | runs/place_repair.rst |
-| SLVT share | at most 35% | 26.9% of placed cells | scripts/slvt_share.py on runs/place_repair.rst |
-| Clock skew, insertion | 80 ps, 350 ps | not built | no clock tree yet |
-| Clock trunks on M6 and M7 | no length below M6 | not built | no routing yet |
-| Static IR drop per rail | 2% | not run | no routed database |
-| Scan chains | 8 + 1, balanced within one flop | 747 (x4), 746 (x4), 85 | runs/place_first.rst |
+| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,582 | synthesis of this RTL |
+| Cells, placed and repaired | plan about 49,000 | 74,111 | placement stage of this RTL |
+| Cells after the clock tree | plan about 49,000 | 78,747 | clock stages of this RTL |
+| Starting utilization | 52% | 51.6% | floorplan stage of this RTL |
+| Region density placed (west, centre, east) | at most 60% at start | 57.9%, 54.9%, 58.2% | placement stage of this RTL |
+| Setup at SS, 800 MHz, derated, placed | -62 ps or better at this stage | -1.9 ps WNS, -1.9 ps TNS (ideal clocks) | placement stage of this RTL |
+| Hold at both corners, placed | clean | +11.5 ps at SS, +0.1 ps at FF (ideal clocks) | placement stage of this RTL |
+| Setup at SS after the clock tree | clean | -13.9 ps WNS, -14.3 ps TNS (wires estimated from placement) | runs/cts_balance.rst |
+| Hold after the clock tree | clean | +20.5 ps at SS, +3.6 ps at FF | runs/cts_balance.rst |
+| Setup at SS after global routing | clean | -66.4 ps WNS, -5,198 ps TNS; hold -8.8 ps at SS, -21.8 ps at FF | runs/cts_balance.rst |
+| Global routing overflow | none | 0 | runs/cts_first.rst, runs/cts_balance.rst |
+| Detailed routing violations | none | 1,037 after 11 iterations, not converged | runs/route_first.rst (first clock tree) |
+| Setup and hold, both modes, signed off | clean | not run | needs a finished design |
+| SLVT share | at most 35% | 25.8% of cells (taps and macros excluded) | scripts/slvt_share.py after the clock tree |
+| Clock skew, insertion | 80 ps, 350 ps | 86.9 ps skew, 431.3 ps insertion (slow corner, late derates) | scripts/clock_skew.tcl after the clock tree, estimated wires |
+| Clock trunks on M6 and M7 | no length below M6 | global routes on M6 and M7 but for pin access; detailed routes not checked | runs/cts_first.rst |
+| Static IR drop per rail | 2% | 1.03% VDD, 1.19% VSS (flow estimate at placement); sign-off not run | runs/place_edges.rst |
+| Scan chains | 8 + 1, balanced within one flop | 747 (x4), 746 (x4), 85 | global placement stage |
 | Constraints and taps (`signoff --early`) | pass | PARTIAL, every item passed | `make test-flow` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not run | needs a routed database |
+| Floorplan check on the placement | pass | pass, keep-outs included | `make test-flow` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not run | needs a finished design |
 
-What is closed: the specification, the interface, the review table, the reference model, the
-full RTL, the bench with both figures met, coverage, mutants, constraints for both modes,
-synthesis, the floorplan, macro and pin placement, taps, the power-grid stage, scan swap and
-stitching, placement with repair, and placed timing within -62 ps at the slow corner. What is
-open: the remaining -34.6 ps (the rate-class table read across the die), the -1.6 ps hold at an
-SRAM input, the clock tree, routing, GDS, the sign-off run and the project's checks that need them (scan
-flush on the final netlist, clock skew and layers, IR drop). The cell count is 38% over the
-plan at 512 tenants, mainly in the banks and the rate-class read ports (runs/synth_tenants.rst).
+What is closed: the specification, the interface, the review table with a fault for each high
+and medium finding, the reference model, the full RTL, the bench with both figures met,
+coverage, mutants, constraints for both modes, synthesis, the floorplan, macro and pin
+placement, taps, the power grid, scan swap and stitching, placement with repair within -62 ps,
+the clock trunk and tree with balanced branches, global routing without overflow, and the
+routing, finishing and GDS stages as scripts. What is open: setup after global routing, the
+insertion delay, detailed routing (it did not converge on the first clock tree, with its
+violations in bank 6's logic in the south-east region), GDS, the full sign-off run in both modes
+at all corners, `runs/signoff.csv`, and the project's checks that need the finished design (scan
+flush and the four-state check on the final netlist, clock skew and layers after routing,
+SLVT share, IR drop). The cell count is 38% over the plan at 512 tenants, mainly in the banks and
+the rate-class read ports (runs/synth_tenants.rst).
 
-Known weaknesses:
+## RTL freeze
 
-- A second mutant draw (`--seed 2`) catches 27 of 30 and 18 of 20. Two pick-tree survivors show
-  only while a bank hold is raised as a group's second candidate is used, where the specification
-  does not fix the pick order. A bitmap survivor needs another bank's write in the same group of
-  32 tenants within three cycles of a pick clear. A clock-gate survivor and an init-sweep survivor
-  are probably equivalent, and their proofs did not finish.
-- The review table names a covering test for every high and medium row, but removing each fix and
-  seeing its test fail has been done only through the mutant draws, not row by row.
-- The macro halos are not placement blockages, so global placement leaves cells inside them and
-  legalization clears them (none left in runs/place_repair.rst). The keep-out check therefore runs
-  on the legalized placement only (`make check-floorplan`), not in `make test`, which stops at
-  global placement.
+The RTL in rtl/ is frozen as it stands at commit 842c881. The last change before the freeze
+(runs/cts_balance.rst) lets the ingress decide its own acknowledge, because the path through
+the far bank missed setup by 111.8 ps after global routing. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+The die outline follows from the 52% starting utilization of the frozen netlist, as the
+floorplan stage derives it:
+
+| Figure | Value |
+|---|---|
+| die_area_um2 | 20,612.6 |
+| Die width | 203.04 um |
+| Die height | 101.52 um |
+| Core | 198.72 x 97.20 um, 2.16 um margin |
+
+## Known weaknesses
+
+- A second mutant draw (`--seed 2`) caught 27 of 30 and 18 of 20 on the RTL before the freeze.
+  Two pick-tree survivors show only while a bank hold is raised as a group's second candidate is
+  used, where the specification does not fix the pick order. A bitmap survivor needs another
+  bank's write in the same group of 32 tenants within three cycles of a pick clear. A clock-gate
+  survivor and an init-sweep survivor are probably equivalent, and their proofs did not finish.
+- The faults run takes about 11 minutes with four cores and is not part of `make test`. It runs
+  in `make signoff`.
+- Review findings L5, B3 and B5 and R4 have no fault, for the reasons given in the review table.
+- The clock skew and insertion figures are estimates from placement with the platform's clock
+  wire values. The insertion delay misses 350 ps in that estimate.
+- The first detailed route stalled at about 1,000 violations, most of them on nets of bank 6 in
+  the south-east region, whose front rows and channel hold 70 to 87% cell area in 10 um bins.
 
 ## Test command
 
     make test
 
 `make test` runs the reference model's tests, `signoff run signoff/ivory_sch.toml --only
-lock,design,bench` (with mutants), synthesis and the flow through placement, `signoff run --early`
-on the placed database, the floorplan check and the failure cases of the project's own checks.
+lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run
+--early` on the placed database, every floorplan check on the legalized placement and the
+failure cases of the project's own checks.
 CI calls it through `.ci/run`.
+
+    make signoff
+
+`make signoff` builds every result from the checkout, through detailed routing, filler, the
+final netlists and the GDS, then runs `signoff run signoff/ivory_sch.toml` (every group, faults
+included) and the project's own checks of the finished design with their failure cases: scan
+flush, the four-state reset check on the RTL and both netlists, SLVT share, clock skew and
+insertion at every sink, the clock-layer report and the floorplan check. It has not yet been run
+to its end.
 
 ## Tools
 
@@ -88,10 +131,10 @@ The project needs the installed tools below. Nothing is copied from them into th
 |---|---|
 | `signoff` | sign-off of the block; only SIGNOFF PASS counts as signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) | synthesis |
-| OpenROAD | the project's own floorplan, power grid, scan and placement stages |
+| OpenROAD | the project's own floorplan, power grid, scan, placement, clock, routing and finishing stages |
 | Yosys with read_slang | synthesis front end |
 | Verilator, Icarus Verilog | bench, four-state reset check, scan flush |
-| KLayout | layout picture |
+| KLayout | layout pictures and the GDS |
 | Python 3 | model, case generator, project checks |
 
 ## Layout of the repository
