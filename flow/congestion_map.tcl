@@ -2,9 +2,8 @@
 # congestion_map.tcl  Global routing usage by tile
 # ==============================================================================
 
-# The routing heat map is filled only in a session with the graphical
-# interface, so this runs under openroad -gui on an offscreen display. An
-# error would leave that session open, so every step is caught.
+# Runs under openroad -gui, where an error would leave the session open, so
+# every step is caught
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
 if {[catch {

@@ -14,7 +14,8 @@ open_stage $pnr_dir/4_cts.odb
 
 # Clock nets route on M6 and M7. The router applies this range only to clock
 # nets that reach no register clock pin, so a net that drives a clock gate or
-# a buffer beside registers is routed as a signal.
+# a buffer beside registers is routed as a signal. Some nets within the range
+# were still given M3 to M5, and the trunk report below lists them all.
 set_routing_layers -signal $signal_layers -clock M6-M7
 
 # M2 carries the rails and most pin access, so it keeps the largest reserve
@@ -39,13 +40,15 @@ global_route \
 # Clock trunks
 # ------------------------------------------------------------------------------
 
-# Trunk nets whose global route leaves M6 and M7 are listed ahead of the
-# layer check on the routed database. Lengths come indexed by layer number.
+# Trunk nets whose global route runs on M3 to M5 are listed ahead of the
+# layer check on the routed database. Short M2 lengths are the router's
+# stubs at M1 pins. Lengths come indexed by layer number.
 set trunk_level [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
 set routing_layers {}
 set header [format "%-48s" Net]
 foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $trunk_level + 1} {
+    set level [$layer getRoutingLevel]
+    if {[$layer getType] eq "ROUTING" && $level >= 2 && $level <= $trunk_level + 1} {
         lappend routing_layers $layer
         append header [format " %8s" [$layer getName]]
     }
@@ -67,7 +70,7 @@ foreach entry [dict get [clock_network clk_core] nets] {
     foreach layer $routing_layers {
         set length [expr {double([lindex $lengths [$layer getNumber]]) / [dbu]}]
         append line [format " %8.1f" $length]
-        if {[$layer getRoutingLevel] < $trunk_level} {
+        if {[$layer getRoutingLevel] > 2 && [$layer getRoutingLevel] < $trunk_level} {
             set low [expr {$low + $length}]
         }
     }
@@ -78,7 +81,7 @@ foreach entry [dict get [clock_network clk_core] nets] {
     puts $trunk_file $line
 }
 close $trunk_file
-puts "clock trunks: $trunks_low of $trunks nets have global routes below M6"
+puts "clock trunks: $trunks_low of $trunks nets have global routes on M3 to M5"
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -24,9 +24,18 @@ gds: $(PNR_DIR)/6_final.gds
 # Pictures
 # ------------------------------------------------------------------------------
 
-$(PNR_DIR)/congestion.png: $(PNR_DIR)/5_1_grt.odb flow/congestion_image.py
-	$(KLAYOUT_PYTHON) flow/congestion_image.py $(PNR_DIR)/reports/5_1_grt.congestion.csv \
-	    $(PNR_DIR)/5_1_grt.def $@
+# The routing heat map is only filled in a session with the graphical
+# interface, which runs here on an offscreen display. That session exits
+# with 0 even after an error, so the map's presence is the result.
+$(PNR_DIR)/reports/5_1_grt.congestion.csv: $(PNR_DIR)/5_1_grt.odb flow/congestion_map.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads 1 flow/congestion_map.tcl \
+	    > $(PNR_DIR)/logs/5_1_grt.congestion.log 2>&1
+	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/5_1_grt.congestion.log; echo "pnr: no congestion map"; exit 1; }
+
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/reports/5_1_grt.congestion.csv flow/congestion_image.py
+	$(KLAYOUT_PYTHON) flow/congestion_image.py $< $@
 
 $(PNR_DIR)/route.png: $(PNR_DIR)/6_final.def flow/route_image.py
 	$(KLAYOUT_PYTHON) flow/route_image.py $(PNR_DIR)/6_final.def $@

@@ -102,5 +102,8 @@ for error in errors:
 if errors:
     sys.exit(f"stream: {len(errors)} errors, no GDS written")
 
-stream.write(args.gds_file)
+# No time stamps, so that a rebuild from the same DEF gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(args.gds_file, save_options)
 print(f"stream: {args.gds_file}")

@@ -22,6 +22,7 @@ edge regions          placed          -16.6         -32.3       +0.6       n/a  
 first clock tree      clock tree      -39.6         -1,154      +4.5       n/a       n/a    9,309            cts_first.rst
 first clock tree      global route    -111.8        -8,034      -8.4       0         n/a    9,309            cts_first.rst
 first clock tree      detailed route  n/a           n/a         n/a        0         1,037  9,309            route_first.rst
+stand-in, no tree     GDS             n/a           n/a         n/a        0         0      8,797            route_standin.rst
 one balance target    clock tree      -3.6          -15.6       +4.5       n/a       n/a    9,283            cts_balance.rst
 one balance target    global route    -48.2         -3,412      -1.5       0         n/a    9,283            cts_balance.rst
 frozen RTL            placed          -1.9          -1.9        +0.1       n/a       n/a    8,819            cts_balance.rst

@@ -101,6 +101,11 @@ floorplan stage derives it:
 - Review findings L5, B3 and B5 and R4 have no fault, for the reasons given in the review table.
 - The clock skew and insertion figures are estimates from placement with the platform's clock
   wire values. The insertion delay misses 350 ps in that estimate.
+- On a stand-in without a clock tree (runs/route_standin.rst) the routing stages reach a clean
+  route and a GDS that passes the sign-off routing and LVS checks, but DRC finds 195 markers on
+  the power grid's M5 to M8 via stacks. The router's clock layer range skips clock nets that also
+  reach register pins, so the trunk rule is not yet held by the flow, and the scan enable drives
+  6,159 loads through one buffer.
 - The first detailed route stalled at about 1,000 violations, most of them on nets of bank 6 in
   the south-east region, whose front rows and channel hold 70 to 87% cell area in 10 um bins.
 
