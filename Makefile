@@ -40,6 +40,7 @@ STAGES = 2_1_floorplan:floorplan:$(SYNTH_NETLIST) \
          4_cts:cts:$(PNR_DIR)/4_1_tree.odb
 
 EXTRA_3_1_global = flow/stitch.tcl
+EXTRA_3_place    = flow/legalize.tcl
 EXTRA_4_cts      = flow/legalize.tcl flow/trunk_split.tcl scripts/clock_network.tcl
 
 define stage_rules
@@ -79,12 +80,24 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb flow/place_image.py
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --placed-def $(PNR_DIR)/3_place.def \
 	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
+	    --taps-def $(PNR_DIR)/2_4_taps.def \
 	    --chains $(PNR_DIR)/scan_chains.txt
 
 # A west macro in R0 must fail the orientation check
-check-floorplan-bad:
+check-floorplan-bad: check-floorplan-taps-bad
 	sh scripts/expect_fail.sh 1 'is N in the west region instead of FN' \
 	    $(PYTHON) scripts/check_floorplan.py --placed-def tests/cases/floorplan_bad_orient.def --only macros
+
+# Pair-gap rows of 12 um, one without a tap, must fail the tap check, and a
+# truncated copy must stop it
+.PHONY: check-floorplan-taps-bad
+check-floorplan-taps-bad:
+	sh scripts/expect_fail.sh 1 'FAIL 1 of 6 row segments have no well tap' \
+	    $(PYTHON) scripts/check_floorplan.py --taps-def tests/cases/taps_bad.def --only taps
+	mkdir -p $(CHECKS_DIR)
+	head -n 25 tests/cases/taps_bad.def > $(CHECKS_DIR)/taps_truncated.def
+	sh scripts/expect_fail.sh 2 'taps DEF not read' \
+	    $(PYTHON) scripts/check_floorplan.py --taps-def $(CHECKS_DIR)/taps_truncated.def --only taps
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
@@ -112,9 +125,11 @@ test-model:
 	$(PYTHON) -m unittest discover -s model
 	$(PYTHON) tests/gen_cases.py --check
 
-# Bench, coverage and mutants on the RTL
+# Bench, coverage and mutants on the RTL, beside the flow under make -j
+FUNCTION_JOBS ?= 6
+
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(CI_DIR)/function
 
 # Synthesis and the flow through placement, its constraints and taps, and
 # every floorplan target on the legalized placement, keep-outs included
@@ -122,6 +137,7 @@ test-flow: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB) --out $(CI_DIR)/early
 	$(PYTHON) scripts/check_floorplan.py --placed-def $(CI_DEF) \
 	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
+	    --taps-def $(PNR_DIR)/2_4_taps.def \
 	    --chains $(PNR_DIR)/scan_chains.txt
 
 # Each own check fails on its bad input
@@ -144,9 +160,10 @@ signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png
 
 signoff-checks: checks checks-bad checks-bad-flow signoff-floorplan
 
-# Utilization, region density, keep-outs, pins, macros, chains and routing
-# layers on the finished design
+# Utilization, region density, keep-outs, pins, macros, taps, chains and
+# routing layers on the finished design
 signoff-floorplan: $(PNR_DIR)/6_final.def
 	$(PYTHON) scripts/check_floorplan.py --placed-def $(PNR_DIR)/6_final.def \
 	    --floorplan-def $(PNR_DIR)/2_1_floorplan.def --start-def $(PNR_DIR)/2_6_scan.def \
+	    --taps-def $(PNR_DIR)/2_4_taps.def \
 	    --chains $(PNR_DIR)/scan_chains.txt

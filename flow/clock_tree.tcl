@@ -20,13 +20,16 @@ set core   [$block getCoreArea]
 set clock_rc_layer      M5
 set trunk_root_cell     BUFx16f_ASAP7_75t_L
 set trunk_tap_cell      BUFx12f_ASAP7_75t_L
+set spine_repeater_cell BUFx16f_ASAP7_75t_L
 set leaf_root_cell      BUFx12f_ASAP7_75t_L
 set leaf_cells          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set gate_cell           ICGx4_ASAP7_75t_L
 set cluster_size        30
 set cluster_diameter    50
-set gate_cluster_size   16
-set gate_cluster_diameter 60
+# Clock gates are clustered by eight, since the level that drives sixteen of
+# them spread over 60 um gave gates 83 ps late against 36 ps at eight
+set gate_cluster_size   8
+set gate_cluster_diameter 30
 set sram_clock_cell     BUFx8_ASAP7_75t_L
 
 set_wire_rc -clock -layer $clock_rc_layer
@@ -127,12 +130,23 @@ set spine [odb::dbNet_create $block clk_core_spine]
 $spine setSigType CLOCK
 connect $root Y $spine
 
+# The outer taps lie about 70 um from the root, too far for one stage within
+# the clock slew limit, so each is fed by a repeater halfway along the spine
 set tap_nets {}
 foreach side $taps {
     set iterms [dict get $sinks $side]
     lassign [sink_centroid $iterms] x y
+    set feed $spine
+    if {$side ne "centre"} {
+        set repeater [add_buffer clk_core_spine_$side $spine_repeater_cell \
+            [expr {($pin_x + $x) / 2.0}] [expr {($root_y + $y) / 2.0}]]
+        connect $repeater A $spine
+        set feed [odb::dbNet_create $block clk_core_spine_$side]
+        $feed setSigType CLOCK
+        connect $repeater Y $feed
+    }
     set tap [add_buffer clk_core_tap_$side $trunk_tap_cell $x $y]
-    connect $tap A $spine
+    connect $tap A $feed
     set net [odb::dbNet_create $block clk_core_tap_$side]
     $net setSigType CLOCK
     connect $tap Y $net

@@ -159,23 +159,21 @@ foreach side {west centre east} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# The scan enable tree switches in shift mode, so it is repaired with the case
-# analysis lifted, as in placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable {
+    repair_design
+}
 legalize 4_cts
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-    -max_buffer_percent $hold_buffer_percent
 
 # Timing repair leaves some long nets over the transition limit, so the
 # design rules are repaired once more at the end
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+        -max_buffer_percent $hold_buffer_percent
+    repair_design
+}
 legalize 4_cts
 optimize_mirroring
 

@@ -46,25 +46,27 @@ global_route \
 # Setup reads about 50 ps worse on global routes than on placement estimates,
 # so the design is repaired again and then routed afresh. An incremental
 # route after the repair stopped with a wrapped edge usage (GRT-0228).
-set setup_margin        5
+# Extracted wires at sign-off read slews up to 15% higher and setup about
+# 20 ps worse than global routes, so repair here keeps that much in hand
+set setup_margin        25
+set slew_margin         20
 set hold_margin         5
 set hold_buffer_percent 10
 
 estimate_parasitics -global_routing
 write_stage_report 5_1_grt_first
 
-# The scan enable tree switches in shift mode, so its case analysis is lifted
-# while the design rules are repaired. Timing repair leaves some long nets
-# over the transition limit, so those are repaired before and after it.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# Timing repair leaves some long nets over the transition limit, so those
+# are repaired before and after it
+with_scan_enable {
+    repair_design -slew_margin $slew_margin
+}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-    -max_buffer_percent $hold_buffer_percent
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+        -max_buffer_percent $hold_buffer_percent
+    repair_design -slew_margin $slew_margin
+}
 legalize 5_1_grt
 optimize_mirroring
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# legalize.tcl  Legalization after repair in the later stages
+# legalize.tcl  Repair and legalization in the later stages
 # ==============================================================================
 
 # Repair puts a buffer at the pin it serves, and the SRAM pins lie on the
@@ -51,4 +51,17 @@ proc legalize {stage} {
         write_db $::pnr_dir/$stage.failed.odb
         error $message
     }
+}
+
+# The scan enable switches in shift mode only, and case analysis holds it at 0
+# in this one, so repair would skip its tree and the scan paths. The case is
+# lifted for the commands given, and the enable keeps the minimum arrival of
+# shift mode, which puts its tree and the scan-in pins under hold repair too.
+proc with_scan_enable {body} {
+    set port [get_ports scan_en]
+    unset_case_analysis $port
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 $port
+    set_input_delay {*}[at_mean_arrival clk_reg] -min 0 $port -add_delay
+    uplevel 1 $body
+    set_case_analysis 0 $port
 }

@@ -3,10 +3,67 @@
 # ==============================================================================
 
 source flow/session.tcl
+source flow/legalize.tcl
 
 open_stage $pnr_dir/3_1_global.odb
 
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+
+# Some constants reach their loads through buffers behind one tie cell, and
+# a single buffer then carries a bank's constant outputs across the die.
+# Repair leaves such nets alone, so the buffers are taken out here and every
+# load gets a tie cell of its own beside it.
+proc remove_tie_buffers {block} {
+    set removed 0
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [$output getBTermCount] > 0} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                foreach load [$output getITerms] {
+                    $load disconnect
+                    $load connect $net
+                }
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            lappend nets $net
+            break
+        }
+    }
+    return $removed
+}
+
+puts "tie cells: [remove_tie_buffers $block] buffers behind tie cells removed"
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -77,12 +134,9 @@ buffer_loads $scan_enable 4  BUFx8_ASAP7_75t_R scan_en_trunk
 # Repair
 # ------------------------------------------------------------------------------
 
-# Case analysis holds the scan enable at zero in this mode, so repair would
-# skip its tree, which switches in shift mode. The case is lifted while the
-# tree is repaired with the rest of the design.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable {
+    repair_design
+}
 
 join_regions
 estimate_parasitics -placement
@@ -92,14 +146,12 @@ repair_timing -setup
 # Legalization
 # ------------------------------------------------------------------------------
 
-join_regions
-detailed_placement
+legalize 3_place
 
 # A second round recovers the slack that legalization costs
 estimate_parasitics -placement
 repair_timing -setup
-join_regions
-detailed_placement
+legalize 3_place
 optimize_mirroring
 
 check_placement -verbose

@@ -154,6 +154,27 @@ proc remove_dead_driver {net} {
     odb::dbNet_destroy $net
 }
 
+# The last flop of a chain can hold an unknown value after reset, so each
+# scan output passes through an AND gate with test_mode and stays at 0 in
+# function, as in the RTL
+set test_mode  [[$block findBTerm test_mode] getNet]
+set out_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+
+proc gate_scan_out {flop net port_name index} {
+    set gate [odb::dbInst_create $::block $::out_master scan_out_gate_$index]
+    set box  [$flop getBBox]
+    $gate setLocation [$box xMax] [$box yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $::test_mode
+    set output [odb::dbNet_create $::block $port_name]
+    if {$output eq "NULL"} {
+        error "net $port_name is still in use"
+    }
+    [$gate findITerm Y] connect $output
+    return $output
+}
+
 set chain_file [open $pnr_dir/scan_chains.txt w]
 puts $chain_file "# chain  position  instance"
 
@@ -180,8 +201,8 @@ foreach chain $chains {
 
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     remove_dead_driver $old
+    $scan_out connect [gate_scan_out [lindex $chain end] $previous [$scan_out getName] $index]
     incr index
 }
 close $chain_file

@@ -37,3 +37,4 @@ check_constraints
 
 write_stage_report 2_4_taps
 save_stage 2_4_taps
+write_def $pnr_dir/2_4_taps.def

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_floorplan.py  Floorplan, pin, macro and scan checks
+# check_floorplan.py  Floorplan, pin, macro, tap and scan checks
 # ==============================================================================
 
 import argparse
@@ -11,7 +11,13 @@ import re
 import sys
 from collections import defaultdict
 
-CHECKS = ["utilization", "regions", "keepouts", "pins", "macros", "scan", "layers"]
+CHECKS = ["utilization", "regions", "keepouts", "pins", "macros", "taps", "scan", "layers"]
+
+# Least row length between the macros of a pair. It is fixed here rather than
+# read from pair_gap, which also places the macros, so that a smaller setting
+# cannot lower its own bar. The halos on both sides are the flow's row cut, so
+# a wider halo raises the bar.
+PAIR_ROWS = 14.0
 
 
 # ------------------------------------------------------------------------------
@@ -144,6 +150,9 @@ class Design:
         self.nets = {}
         self.special_layers = set()
         self.signal_layers = set()
+        self.declared = {}
+        self.found = {}
+        self.complete = False
 
 
 def statements(lines):
@@ -173,20 +182,27 @@ def read_def(path, with_nets=True):
                 design.rows.append(words)
             elif words[0] in ("COMPONENTS", "PINS", "REGIONS", "GROUPS", "NETS", "SPECIALNETS"):
                 section = words[0]
+                design.declared[section] = int(words[1])
                 body = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == "DESIGN":
+                design.complete = True
             continue
         if words[0] == "END" and len(words) > 1 and words[1] == section:
             parse_section(design, section, body, with_nets)
             section = None
             continue
         body.append(line)
+    if section is not None:
+        raise ValueError(f"{path} ends inside {section}")
     return design
 
 
 def parse_section(design, section, body, with_nets):
     scale = design.units
     if section == "COMPONENTS":
+        design.found[section] = 0
         for text in statements(body):
+            design.found[section] += 1
             words = text.split()
             status = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
             place = None
@@ -278,6 +294,58 @@ def is_filler(masters, master_name):
     return masters[master_name].kind == "CORE SPACER"
 
 
+class Unreadable(Exception):
+    pass
+
+
+def read_taps_def(path):
+    """DEF of the taps stage, refused unless rows and components read in full."""
+    try:
+        design = read_def(path, with_nets=False)
+    except (OSError, ValueError, IndexError) as error:
+        raise Unreadable(str(error))
+    if not design.complete:
+        raise Unreadable(f"{path} has no END DESIGN")
+    if not design.rows:
+        raise Unreadable(f"{path} has no rows")
+    if "COMPONENTS" not in design.declared:
+        raise Unreadable(f"{path} has no COMPONENTS section")
+    if design.found.get("COMPONENTS", 0) != design.declared["COMPONENTS"]:
+        raise Unreadable(f"{path} declares {design.declared['COMPONENTS']} components "
+                         f"and holds {design.found.get('COMPONENTS', 0)}")
+    for row in design.rows:
+        # ROW name site x y orient DO nx BY ny STEP sx sy ;
+        if (len(row) != 14 or row[6] != "DO" or row[8] != "BY" or row[10] != "STEP"
+                or not all(re.fullmatch(r"-?\d+", row[i]) for i in (3, 4, 7, 9, 11, 12))):
+            raise Unreadable(f"unreadable row: {' '.join(row)}")
+        if row[9] != "1":
+            raise Unreadable(f"row {row[1]} is {row[9]} rows high")
+    return design
+
+
+def row_segments(design, keepouts):
+    """Spans of every row left outside the macro keep-outs, in microns."""
+    segments = []
+    for row in design.rows:
+        x0, y0, x1, y1 = row_box(design, row)
+        spans = [(x0, x1)]
+        for k0, l0, k1, l1 in keepouts:
+            if l0 >= y1 - 1e-6 or l1 <= y0 + 1e-6:
+                continue
+            cut = []
+            for s0, s1 in spans:
+                if k1 <= s0 or k0 >= s1:
+                    cut.append((s0, s1))
+                    continue
+                if k0 > s0:
+                    cut.append((s0, k0))
+                if k1 < s1:
+                    cut.append((k1, s1))
+            spans = cut
+        segments.extend((s0, y0, s1, y1) for s0, s1 in spans)
+    return segments
+
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -287,6 +355,7 @@ class Result:
         self.name = name
         self.lines = []
         self.failed = False
+        self.broken = False
 
     def info(self, text):
         self.lines.append(f"  {text}")
@@ -456,7 +525,7 @@ def check_macros(args, settings, masters, result):
     core = core_box(design)
     middle = (core[0] + core[2]) / 2
     halo = float(settings["macro_halo"])
-    pair_gap = float(settings["pair_gap"])
+    least_gap = PAIR_ROWS + 2 * halo
     macros = [(n, m, p) for n, (m, p) in design.components.items() if is_block(masters, m)]
     if len(macros) != 8:
         result.fail(f"{len(macros)} macros instead of 8")
@@ -491,9 +560,71 @@ def check_macros(args, settings, masters, result):
         boxes.sort()
         for (a0, a1, a), (b0, b1, b) in zip(boxes, boxes[1:]):
             gap = b0 - a1
-            result.info(f"{side} {flush} pair gap {gap:.3f} um")
-            if gap < pair_gap + 2 * halo - 1e-3:
-                result.fail(f"{side} {flush} macros are {gap:.3f} um apart, under {pair_gap + 2 * halo:.1f}")
+            result.info(f"{side} {flush} pair gap {gap:.3f} um, rows {gap - 2 * halo:.3f} um between the halos")
+            if gap < least_gap - 1e-3:
+                result.fail(f"{side} {flush} macros are {gap:.3f} um apart, under {least_gap:.1f} "
+                            f"({PAIR_ROWS:.0f} um of rows and two {halo} um halos)")
+
+
+def check_taps(args, settings, masters, result):
+    tap_master = settings["tap_master"]
+    halo = float(settings["macro_halo"])
+    try:
+        design = read_taps_def(args.taps_def)
+    except Unreadable as error:
+        result.broken = True
+        result.fail(f"taps DEF not read: {error}")
+        return
+    if tap_master not in masters or not is_tap(masters, tap_master):
+        result.fail(f"{tap_master} is not a well tap in the LEF")
+        return
+
+    keepouts = []
+    taps = defaultdict(list)
+    for name, (master_name, place) in design.components.items():
+        if master_name not in masters:
+            raise KeyError(f"{plain(name)}: master {master_name} not in the LEF")
+        if place is None:
+            continue
+        if is_block(masters, master_name):
+            x0, y0, x1, y1 = component_box(design, masters, name)
+            keepouts.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+        elif master_name == tap_master:
+            x0, y0, x1, y1 = component_box(design, masters, name)
+            taps[round(y0, 3)].append((x0, x1))
+    if len(keepouts) != 8:
+        result.fail(f"{len(keepouts)} placed macros instead of 8")
+
+    # Pieces narrower than a tap can hold no cell but filler
+    tap_width = masters[tap_master].width
+    segments = []
+    slivers = 0
+    for segment in row_segments(design, keepouts):
+        if segment[2] - segment[0] < tap_width - 1e-6:
+            slivers += 1
+        else:
+            segments.append(segment)
+    if not segments:
+        result.fail("no row segment outside the macro keep-outs")
+        return
+
+    bare = []
+    for x0, y0, x1, y1 in segments:
+        inside = [t for t in taps[round(y0, 3)] if t[0] >= x0 - 1e-6 and t[1] <= x1 + 1e-6]
+        if not inside:
+            bare.append((x0, y0, x1))
+    shortest = min(segments, key=lambda s: s[2] - s[0])
+    tap_count = sum(len(spans) for spans in taps.values())
+    result.info(f"{len(segments)} row segments in {len(design.rows)} rows, {tap_count} {tap_master} cells")
+    result.info(f"shortest segment {shortest[2] - shortest[0]:.3f} um, "
+                f"({shortest[0]:.3f}, {shortest[1]:.3f}) to ({shortest[2]:.3f}, {shortest[1]:.3f})")
+    if slivers:
+        result.info(f"{slivers} pieces narrower than a tap left out")
+    result.info(f"segments without a tap: {len(bare)}")
+    for x0, y0, x1 in bare[:10]:
+        result.fail(f"row segment ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y0:.3f}), {x1 - x0:.3f} um, has no well tap")
+    if bare:
+        result.fail(f"{len(bare)} of {len(segments)} row segments have no well tap")
 
 
 def check_scan(args, settings, masters, result):
@@ -549,15 +680,26 @@ def check_scan(args, settings, masters, result):
             result.fail(f"chain {chain}: {broken} links missing in the netlist")
 
 
-def driving_nets(design, connections, terms, pin):
-    """Nets that reach a pin, traced back through the buffers that repair inserts."""
+def driving_nets(design, connections, terms, pin, through_gate=True):
+    """Nets that reach a pin, traced back through the buffers that repair inserts.
+
+    The gate in front of each scan output passes its A input while test_mode
+    is 1 on its B input, so it is traced like a buffer once B is seen on
+    test_mode.
+    """
     nets = set(connections[pin])
+    test_mode = connections.get(("PIN", "test_mode"), set())
     for _ in range(16):
         more = set()
         for net in nets:
             for inst, inst_pin in terms[net]:
                 master = design.components.get(inst, ("", None))[0]
-                if inst_pin == "Y" and master.startswith("BUF"):
+                if inst_pin != "Y":
+                    continue
+                if master.startswith("BUF"):
+                    more |= connections[(inst, "A")]
+                elif (through_gate and master.startswith("AND2")
+                      and driving_nets(design, connections, terms, (inst, "B"), False) & test_mode):
                     more |= connections[(inst, "A")]
         if more <= nets:
             break
@@ -614,6 +756,7 @@ def main():
     parser.add_argument("--floorplan-def", default="build/pnr/2_1_floorplan.def")
     parser.add_argument("--start-def", default="build/pnr/2_6_scan.def")
     parser.add_argument("--placed-def", default="build/pnr/3_place.def")
+    parser.add_argument("--taps-def", default="build/pnr/2_4_taps.def")
     parser.add_argument("--chains", default="build/pnr/scan_chains.txt")
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
     args = parser.parse_args()
@@ -624,26 +767,32 @@ def main():
     masters = read_lefs(lefs)
     settings = read_settings(args.settings)
 
-    failed = False
-    try:
-        args.placed = read_def(args.placed_def, with_nets="scan" in args.only)
-    except OSError as error:
-        print(f"check_floorplan: {error}")
-        return 1
+    # The taps check reads its own DEF
+    args.placed = None
+    if any(name != "taps" for name in args.only):
+        try:
+            args.placed = read_def(args.placed_def, with_nets="scan" in args.only)
+        except (OSError, ValueError) as error:
+            print(f"check_floorplan: {error}")
+            print("check_floorplan: FAIL")
+            return 2
 
+    failed = broken = False
     for name in args.only:
         result = Result(name)
         try:
             globals()[f"check_{name}"](args, settings, masters, result)
         except (OSError, KeyError, ValueError, IndexError) as error:
+            result.broken = True
             result.fail(f"check could not run: {error!r}")
         print(f"{name}: {'FAIL' if result.failed else 'pass'}")
         for line in result.lines:
             print(line)
         failed |= result.failed
+        broken |= result.broken
 
     print("check_floorplan: FAIL" if failed else "check_floorplan: pass")
-    return 1 if failed else 0
+    return 2 if broken else 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -104,12 +104,94 @@ if {$lowest_trunk_level < 0 || $highest_trunk_level < 0} {
 }
 
 # -----------------------------------------------------------------------------
+# Trunk guides
+# -----------------------------------------------------------------------------
+
+# With CLOCK_GUIDES set, the global route guides are judged in place of the
+# wires. A guide below M6 may only be one routing cell that holds a pin of
+# the net, where it carries the via stack. The cell size is the smallest
+# guide side of the port net, which is one routing cell.
+proc guide_results {network} {
+    set block [ord::get_db_block]
+    set cell_size 0
+    foreach guide [[$block findNet clk_core] getGuides] {
+        set box [$guide getBox]
+        set side [expr {min([$box dx], [$box dy])}]
+        if {$cell_size == 0 || $side < $cell_size} {
+            set cell_size $side
+        }
+    }
+    if {$cell_size == 0} {
+        cannot_run "clk_core has no route guides"
+    }
+
+    set results {}
+    set unrouted {}
+    foreach entry [dict get $network nets] {
+        lassign $entry net trunk repeaters
+        if {!$trunk} {
+            continue
+        }
+        set pin_points {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pin_points [list [$box xCenter] [$box yCenter]]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend pin_points [list [$box xCenter] [$box yCenter]]
+        }
+
+        set guides [$net getGuides]
+        if {[llength $guides] == 0} {
+            lappend unrouted [$net getName]
+            continue
+        }
+        set lengths [dict create]
+        set stack 0
+        set excess 0
+        foreach guide $guides {
+            set box    [$guide getBox]
+            set layer  [[$guide getLayer] getName]
+            set level  [lsearch $::routing_layers $layer]
+            set length [expr {max([$box dx], [$box dy]) - $cell_size}]
+            dict incr lengths $layer [expr {max($length, 0)}]
+            if {$level >= $::lowest_trunk_level && $level <= $::highest_trunk_level} {
+                continue
+            }
+            set pin_cell 0
+            if {$length <= 0} {
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                foreach point $pin_points {
+                    if {[inside $corners {*}$point]} {
+                        set pin_cell 1
+                        break
+                    }
+                }
+            }
+            if {$pin_cell} {
+                incr stack $cell_size
+            } else {
+                incr excess [expr {max($length, $cell_size)}]
+            }
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        lappend results [list [$net getName] $repeaters $pins $lengths $stack $excess]
+    }
+    if {[llength $unrouted] > 0} {
+        cannot_run "[llength $unrouted] trunk nets have no route guides, such as [lrange $unrouted 0 4]"
+    }
+    return $results
+}
+
+# -----------------------------------------------------------------------------
 # Trunk nets
 # -----------------------------------------------------------------------------
 
+set guide_mode [expr {[info exists ::env(CLOCK_GUIDES)] && $::env(CLOCK_GUIDES) ne ""}]
 set results {}
 set unrouted {}
-foreach entry [dict get $network nets] {
+foreach entry [expr {$guide_mode ? {} : [dict get $network nets]}] {
     lassign $entry net trunk repeaters
     if {!$trunk} {
         continue
@@ -164,6 +246,9 @@ foreach entry [dict get $network nets] {
     lappend results [list [$net getName] $repeaters $pins $lengths $stack $excess]
 }
 
+if {$guide_mode} {
+    set results [guide_results $network]
+}
 if {[llength $results] == 0 && [llength $unrouted] == 0} {
     cannot_run "clk_core has no trunk net"
 }
@@ -181,7 +266,8 @@ foreach layer $routing_layers {
 }
 append header [format " %8s %8s  %s" Stack Excess Verdict]
 
-set lines [list "Clock trunk wire length in um by layer, clk_core" "" $header]
+set title [expr {$guide_mode ? "Clock trunk guide runs" : "Clock trunk wire length"}]
+set lines [list "$title in um by layer, clk_core" "" $header]
 set failed {}
 foreach result $results {
     lassign $result name repeaters pins lengths stack excess
@@ -197,9 +283,15 @@ foreach result $results {
         lappend failed $name
     }
 }
-lappend lines "" "Level counts buffers and inverters from the clk_core port. Stack is wire below\
-    [lindex $trunk_layers 0] within $stack_reach_um um of a pin of the net, Excess is all other wire off\
-    [join $trunk_layers { and }]."
+if {$guide_mode} {
+    lappend lines "" "Level counts buffers and inverters from the clk_core port. A guide run is its length\
+        beyond one routing cell. Stack counts guides below [lindex $trunk_layers 0] that are one routing\
+        cell holding a pin of the net, Excess all other guides off [join $trunk_layers { and }]."
+} else {
+    lappend lines "" "Level counts buffers and inverters from the clk_core port. Stack is wire below\
+        [lindex $trunk_layers 0] within $stack_reach_um um of a pin of the net, Excess is all other wire off\
+        [join $trunk_layers { and }]."
+}
 
 if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
     set report [open $::env(CLOCK_REPORT) w]
