@@ -140,8 +140,8 @@ test-flow: $(CI_DB)
 	    --taps-def $(PNR_DIR)/2_4_taps.def \
 	    --chains $(PNR_DIR)/scan_chains.txt
 
-# Each own check fails on its bad input
-test-checks: checks-bad check-floorplan-bad
+# Each own check fails on its bad input, and the pick meets its stage budget
+test-checks: checks-bad check-floorplan-bad check-pick-timing
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -142,8 +142,9 @@ Results are recorded with the runs.
      - high
      - Every clock net that drives a buffer, an inverter or a clock gate
        routes on M6 and M7 only (section 14).
-     - ``scripts/clock_layers.tcl``
-     - none (section 2.2)
+     - ``scripts/clock_layers.tcl`` on the routed database and on the global
+       route guides
+     - ``b3_trunk_layers``
    * - B4
      - The skew and insertion targets are not in the locked limits.
      - \-
@@ -158,8 +159,9 @@ Results are recorded with the runs.
      - medium
      - The budget is restated at about 915 ps, and the pick has two stages of
        about 12 gate stages each (sections 4 and 15).
-     - placed timing at the slow corner
-     - none (section 2.2)
+     - ``scripts/pick_timing`` (``make check-pick-timing``), placed timing at
+       the slow corner
+     - ``b5_one_stage_pick``
    * - R1
      - Surplus grants can keep one bank busy for milliseconds while its
        tenants keep surplus backlog, so its sweep and its enqueues starve.
@@ -192,9 +194,9 @@ Results are recorded with the runs.
      - The gap within a pair is at least 14 um plus the halos, taken from the
        centre region, so every row segment that holds cells has a tap
        (section 13.2).
-     - ``scripts/check_floorplan.py`` (pair gap), tap rule of ``signoff run
-       --early``
-     - none (section 2.2)
+     - ``scripts/check_floorplan.py`` (pair gap, a tap in every row segment),
+       tap rule of ``signoff run --early``
+     - ``r4_pair_gap``
 
 The testbench runs named above are selected with ``+test=NAME``.
 
@@ -236,12 +238,38 @@ B1     ``b1_centre_region``            centre region a third of the core        
 R1     ``r1_bank_hold``                bank hold tied low                                ``review_hazards``
 R2     ``r2_reset_output_flop``        domain reset taken from the second capture flop   ``reset_core``
 R3     ``r3_zero_grant``               surplus grant whenever backlog is left            ``review_hazards``
+B3     ``b3_trunk_layers``             trunk nets routed on the signal layers, guides    clock-layer report
+                                       left where the global router put them             on the guides
+B5     ``b5_one_stage_pick``           P1 registers made wires, so the pick takes one    pick stage timing
+                                       cycle from the bitmaps to the winner register     check
+R4     ``r4_pair_gap``                 12 um of rows between the halos of a pair         floorplan check,
+                                                                                         macros
 =====  ==============================  ================================================  ==================
 
 ``b1_centre_region`` patches the flow settings, reruns the floorplan stage and
 fails the region density check of ``scripts/check_floorplan.py``. Its clean
 copy is checked on the flow's own floorplan, so the flow must have built that
 first.
+
+``b5_one_stage_pick`` is caught by the pick stage timing check, which
+synthesizes ``pick_tree`` alone at 1,024 tenants onto RVT cells at the slow
+corner and times it with the budget of the specification, section 15, with
+an ideal clock and no wires. It measures logic depth only, and wires are left
+to placed timing. The two-stage pick meets the budget with +132.6 ps of slack
+in its worst stage, and the one-stage pick of the fault misses it by 275.9 ps.
+
+``b3_trunk_layers`` reruns the global-route stage from the built clock tree
+and fails the clock-layer report read on the route guides, which the
+detailed router follows. The report on the routed wires is not used for this
+fault, because the detailed routes of the clean design still leave short
+runs below M6 beside via stacks (signoff/pending).
+
+``r4_pair_gap`` patches the flow settings, reruns the stages from the
+floorplan to the taps and fails the pair-gap bar of
+``scripts/check_floorplan.py``, which is fixed at the specification's 14 um of
+rows plus the halos rather than taken from the flow setting. The tap check
+passes on the faulted floorplan, because the flow uses the tap cell as the
+end cap of every row segment, so each segment holds a tap at both ends.
 
 A fault is caught by one run, while a finding may name more. The surplus-only
 tenants of ``latency`` are not slowed by ``o2_surplus_visit``, because the
@@ -271,14 +299,4 @@ ID     Reason
 L5     The gated branches are balanced by the clock-tree stage, and the skew
        script reads the built tree. A fault would have to rebuild the clock
        tree and route the block.
-B3     Trunk layers exist only in the routed database, which the clock-layer
-       script reads. Its bad case in ``tests/cases/`` shows that it fails on a
-       trunk below M6.
-B5     The fix is a budget and a pick depth. A one-stage pick would be a rewrite
-       of ``pick_tree`` rather than a patch, and only placed timing at the slow
-       corner would show its failure.
-R4     The floorplan check takes its pair-gap bar from the same flow setting
-       that places the macros, so a smaller ``pair_gap`` moves the bar with it.
-       Rows too short for a tap fail the tap rule of ``signoff run --early``,
-       which a fault would reach only through placement.
 =====  ==========================================================================

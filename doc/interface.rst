@@ -211,8 +211,10 @@ clocked by ``clk_core`` and balanced in length, and chain 8 is clocked by
 ``test_mode`` is 1, each reset input drives its domain reset directly, in place
 of its synchronizer, so the tester controls reset in each cycle. ``scan_en``
 opens all clock gates during shift. In the RTL the chains are not yet stitched
-and ``scan_out`` is held at 0. The scan flops and chains are added by the flow.
-In function, ``test_mode`` and ``scan_en`` must be 0.
+and ``scan_out`` is held at 0. The scan flops and chains are added by the flow,
+which ends each chain in an AND gate with ``test_mode``, so ``scan_out`` stays
+at 0 in function as in the RTL. In function, ``test_mode`` and ``scan_en`` must
+be 0.
 
 5. Requests that meet
 =====================

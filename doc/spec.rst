@@ -538,10 +538,12 @@ so that every pin edge faces the centre. The bank logic of the outer macro sits
 in the gap between the two macros of its pair, and that of the inner macro in
 the rows in front of it.
 
-A row segment shorter than 14 um between macros gets no well tap. The gap
-between the two macros of a pair is therefore at least 14 um plus the row
-halos on both sides, so every row segment that holds cells has a tap. With a
-row halo of 2 um, each outer region needs the following width.
+The tap pattern of the kit places no well tap in a row segment shorter than
+14 um between macros. The gap between the two macros of a pair is therefore
+at least 14 um plus the row halos on both sides. The flow also uses the tap
+cell as the end cap of every row segment, so each segment holds a tap at both
+ends as well. With a row halo of 2 um, each outer region needs the following
+width.
 
 ===================================  ========
 Item                                 Width

@@ -7,6 +7,7 @@ SYNTH_NETLIST  ?= build/synth/ivory_sch.synth.v
 FINAL_NETLIST  ?= build/pnr/6_final.v
 PLACED_DB      ?= build/pnr/3_place.odb
 FINAL_DB       ?= build/pnr/6_final.odb
+ROUTED_GRT_DB  ?= build/pnr/5_1_grt.odb
 SCAN_CHAINS    ?= build/pnr/scan_chains.txt
 CHECK_THREADS  ?= 4
 
@@ -18,19 +19,23 @@ EXPECT_FAIL     = sh scripts/expect_fail.sh
 .PHONY: check-slvt check-slvt-bad
 .PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-tight check-clock-skew-unbuilt
 .PHONY: check-clock-layers check-clock-layers-bad check-clock-layers-unrouted
+.PHONY: check-clock-guides check-clock-guides-unrouted
 .PHONY: check-scan-flush check-scan-flush-bad check-scan-flush-damaged
+.PHONY: check-pick-timing check-pick-timing-bad
 
 # Checks of the finished design
 checks: check-reset-x check-reset-x-synth check-reset-x-final check-slvt \
-        check-clock-skew check-clock-layers check-scan-flush
+        check-clock-skew check-clock-layers check-clock-guides check-scan-flush \
+        check-pick-timing
 
 # Failure cases that need only the checkout
 checks-bad: check-reset-x-bad check-slvt-bad check-clock-skew-bad \
-            check-clock-layers-bad check-scan-flush-bad
+            check-clock-layers-bad check-scan-flush-bad check-pick-timing-bad
 
 # Failure cases on the flow's own databases and netlist
 checks-bad-flow: check-clock-skew-tight check-clock-skew-unbuilt \
-                 check-clock-layers-unrouted check-scan-flush-damaged
+                 check-clock-layers-unrouted check-clock-guides-unrouted \
+                 check-scan-flush-damaged
 
 # ------------------------------------------------------------------------------
 # Unknown outputs after reset
@@ -68,12 +73,12 @@ check-clock-skew:
 	CLOCK_DB=$(FINAL_DB) CLOCK_REPORT=$(CHECKS_DIR)/clock_sinks.txt $(OPENROAD_CHECK) scripts/clock_skew.tcl
 
 check-clock-skew-bad:
-	$(EXPECT_FAIL) 1 '^CLOCK SKEW FAIL$$' env CLOCK_DB=tests/cases/clock_skew_bad.def \
+	$(EXPECT_FAIL) 1 '^CLOCK SKEW FAIL .* ps over ' env CLOCK_DB=tests/cases/clock_skew_bad.def \
 	  CLOCK_SDC=tests/cases/clock_skew_bad.sdc $(OPENROAD_CHECK) scripts/clock_skew.tcl
 
 # Limits of 1 ps must fail on any real tree
 check-clock-skew-tight:
-	$(EXPECT_FAIL) 1 '^CLOCK SKEW FAIL$$' env CLOCK_DB=$(FINAL_DB) SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=1 \
+	$(EXPECT_FAIL) 1 '^CLOCK SKEW FAIL .* ps over ' env CLOCK_DB=$(FINAL_DB) SKEW_LIMIT_PS=1 INSERTION_LIMIT_PS=1 \
 	  $(OPENROAD_CHECK) scripts/clock_skew.tcl
 
 check-clock-skew-unbuilt:
@@ -94,6 +99,16 @@ check-clock-layers-bad:
 check-clock-layers-unrouted:
 	$(EXPECT_FAIL) 2 'have no routing' env CLOCK_DB=$(PLACED_DB) $(OPENROAD_CHECK) scripts/clock_layers.tcl
 
+# The same rule on the global route guides that the detailed router follows
+check-clock-guides:
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_GUIDES=1 CLOCK_DB=$(ROUTED_GRT_DB) CLOCK_REPORT=$(CHECKS_DIR)/clock_guides.txt \
+	  $(OPENROAD_CHECK) scripts/clock_layers.tcl
+
+check-clock-guides-unrouted:
+	$(EXPECT_FAIL) 2 'no route guides' env CLOCK_GUIDES=1 CLOCK_DB=$(PLACED_DB) \
+	  $(OPENROAD_CHECK) scripts/clock_layers.tcl
+
 # ------------------------------------------------------------------------------
 # Scan chain flush
 # ------------------------------------------------------------------------------
@@ -113,3 +128,18 @@ check-scan-flush-damaged:
 	$(EXPECT_FAIL) 1 'SCAN FLUSH ERROR chain 0 ' python3 scripts/scan_flush/run.py \
 	  --netlist $(CHECKS_DIR)/scan_flush_damaged/damaged.v --chains $(SCAN_CHAINS) \
 	  --out $(CHECKS_DIR)/scan_flush_damaged
+
+# ------------------------------------------------------------------------------
+# Pick stage timing
+# ------------------------------------------------------------------------------
+
+PICK_TIMING_DIR ?= build/pick_timing
+
+# Timed at 1,024 tenants, the top of the allowed range, whatever TENANTS builds
+check-pick-timing:
+	python3 scripts/pick_timing/run.py --tenants 1024 --out $(PICK_TIMING_DIR)/rtl
+
+# A 900 ps clock must fail, at 512 tenants to keep the run short
+check-pick-timing-bad:
+	$(EXPECT_FAIL) 1 'PICK TIMING FAIL worst slack' python3 scripts/pick_timing/run.py --tenants 512 \
+	  --period 900 --out $(PICK_TIMING_DIR)/short_period

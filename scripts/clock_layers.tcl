@@ -109,8 +109,9 @@ if {$lowest_trunk_level < 0 || $highest_trunk_level < 0} {
 
 # With CLOCK_GUIDES set, the global route guides are judged in place of the
 # wires. A guide below M6 may only be one routing cell that holds a pin of
-# the net, where it carries the via stack. The cell size is the smallest
-# guide side of the port net, which is one routing cell.
+# the net, where it carries the via stack: a cell that a pin shape overlaps
+# or that the router marks as connected to a pin. The cell size is the
+# smallest guide side of the port net, which is one routing cell.
 proc guide_results {network} {
     set block [ord::get_db_block]
     set cell_size 0
@@ -132,20 +133,28 @@ proc guide_results {network} {
         if {!$trunk} {
             continue
         }
-        set pin_points {}
+        set pin_boxes {}
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
-            lappend pin_points [list [$box xCenter] [$box yCenter]]
+            lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         foreach bterm [$net getBTerms] {
             set box [$bterm getBBox]
-            lappend pin_points [list [$box xCenter] [$box yCenter]]
+            lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
 
+        # Cells that the router marks as holding a pin of the net
         set guides [$net getGuides]
         if {[llength $guides] == 0} {
             lappend unrouted [$net getName]
             continue
+        }
+        set term_cells [dict create]
+        foreach guide $guides {
+            if {[$guide isConnectedToTerm]} {
+                set box [$guide getBox]
+                dict set term_cells [list [$box xMin] [$box yMin]] 1
+            }
         }
         set lengths [dict create]
         set stack 0
@@ -161,9 +170,10 @@ proc guide_results {network} {
             }
             set pin_cell 0
             if {$length <= 0} {
-                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                foreach point $pin_points {
-                    if {[inside $corners {*}$point]} {
+                set pin_cell [dict exists $term_cells [list [$box xMin] [$box yMin]]]
+                foreach pin $pin_boxes {
+                    lassign $pin x0 y0 x1 y1
+                    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
                         set pin_cell 1
                         break
                     }

@@ -94,18 +94,29 @@ foreach sdc $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
-# Routed clock nets are extracted, placed ones estimated from placement
+# Routed clock nets are extracted, globally routed ones estimated from their
+# guides by layer, and placed ones estimated from placement with the
+# platform's clock wire values
 set routed 0
+set guided 0
 foreach entry [dict get $network nets] {
     if {[[lindex $entry 0] getWire] ne "NULL"} {
         set routed 1
         break
+    }
+    if {[llength [[lindex $entry 0] getGuides]] > 0} {
+        set guided 1
     }
 }
 if {$routed} {
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     set parasitics "extracted"
+} elseif {$guided} {
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        cannot_run "global route guides not read: $message"
+    }
+    set parasitics "estimated from global routes"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
@@ -187,8 +198,15 @@ puts [format "Latest        %7.1f ps  %s" [lindex $latest 0] [lindex $latest 1]]
 puts [format "Skew          %7.1f ps  limit %.1f ps" $skew $skew_limit]
 puts [format "Insertion     %7.1f ps  limit %.1f ps" $insertion $insertion_limit]
 
-if {$skew > $skew_limit || $insertion > $insertion_limit} {
-    puts "CLOCK SKEW FAIL"
+set misses {}
+if {$skew > $skew_limit} {
+    lappend misses [format "skew %.1f ps over %.1f ps" $skew $skew_limit]
+}
+if {$insertion > $insertion_limit} {
+    lappend misses [format "insertion %.1f ps over %.1f ps" $insertion $insertion_limit]
+}
+if {[llength $misses] > 0} {
+    puts "CLOCK SKEW FAIL [join $misses {, }]"
     exit 1
 }
 puts "CLOCK SKEW PASS"

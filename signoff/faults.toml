@@ -100,3 +100,46 @@ says    = "FAIL centre density"
 [[fault]]
 patch = "tests/cases/faults/enq_ack_sweep.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# RTL, caught by the pick stage timing check
+# ------------------------------------------------------------------------------
+
+# Synthesis of pick_tree alone and OpenSTA, about two minutes on each copy
+
+# B5 pick in two registered stages
+[[fault]]
+patch   = "tests/cases/faults/b5_one_stage_pick.patch"
+command = "python3 scripts/pick_timing/run.py --tenants 1024 --out build/pick_timing/fault"
+says    = "PICK TIMING FAIL worst slack"
+
+# ------------------------------------------------------------------------------
+# Floorplan, caught by the pair-gap bar of the floorplan check
+# ------------------------------------------------------------------------------
+
+# The floorplan, macro, pin and tap stages are rerun, in about three minutes.
+# The clean copy is checked on the flow's own taps DEF, so the flow must have
+# built it first.
+
+# R4 gap within a macro pair
+[[fault]]
+patch   = "tests/cases/faults/r4_pair_gap.patch"
+build   = "sh -c 'for stage in floorplan macros pins taps; do env PNR_DIR=build/pnr THREADS=4 openroad -exit -no_init -threads 4 flow/$stage.tcl || exit 1; done'"
+needs   = ["build/synth/ivory_sch.synth.v", "build/pnr/2_4_taps.def"]
+command = "python3 scripts/check_floorplan.py --only macros taps --placed-def build/pnr/2_4_taps.def --taps-def build/pnr/2_4_taps.def"
+says    = "um apart, under 18.0"
+
+# ------------------------------------------------------------------------------
+# Clock trunks, caught by the clock-layer report on the route guides
+# ------------------------------------------------------------------------------
+
+# The global-route stage is rerun from the built clock tree, in about twenty
+# minutes. The clean copy is checked on the flow's own global routes.
+
+# B3 trunk layers
+[[fault]]
+patch   = "tests/cases/faults/b3_trunk_layers.patch"
+build   = "env PNR_DIR=build/pnr THREADS=4 openroad -exit -no_init -threads 4 flow/global_route.tcl"
+needs   = ["build/pnr/4_cts.odb", "build/pnr/5_1_grt.odb"]
+command = "env CLOCK_GUIDES=1 CLOCK_DB=build/pnr/5_1_grt.odb openroad -no_splash -no_init -threads 4 -exit scripts/clock_layers.tcl"
+says    = "trunk nets leave M6 and M7"
