@@ -5,16 +5,17 @@
 source flow/session.tcl
 
 set clock_tree_built 1
-open_stage $pnr_dir/5_2_route.odb
+open_stage $pnr_dir/5_3_eco.odb
 
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
-# Wire parasitics are estimated from the global routes, and sign-off extracts
-# its own. The stage report comes ahead of the filler, which would count as
-# cell area.
-estimate_parasitics -global_routing
+# Wires as the repair stage extracted them. The stage report comes ahead of
+# the filler, which would count as cell area.
+foreach corner {slow fast} {
+    read_spef -corner $corner $pnr_dir/5_3_eco.spef
+}
 write_stage_report 6_final
 
 foreach corner {slow fast} {
@@ -44,27 +45,6 @@ global_connect
 check_placement -verbose
 check_macros
 check_supplies 6_final
-
-# ------------------------------------------------------------------------------
-# Names
-# ------------------------------------------------------------------------------
-
-# The clock stages give some buffers and their output nets one name, which
-# Verilog does not allow, so such nets take a suffix
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        set new_name ${name}_net
-        if {[$block findNet $new_name] ne "NULL"} {
-            error "net $new_name exists already"
-        }
-        $net rename $new_name
-        incr renamed
-    }
-}
-puts "names: $renamed nets renamed after the instance of the same name"
 
 # ------------------------------------------------------------------------------
 # Database and netlists

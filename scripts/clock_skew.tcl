@@ -109,8 +109,15 @@ foreach entry [dict get $network nets] {
     }
 }
 if {$routed} {
+    # The timer sees the extracted wires only once they are read back from
+    # a SPEF. Without that it would time the clock with no wires at all.
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set spef_file [file tempfile spef_path clock_skew.spef]
+    close $spef_file
+    write_spef $spef_path
+    read_spef $spef_path
+    file delete $spef_path
     set parasitics "extracted"
 } elseif {$guided} {
     if {[catch {estimate_parasitics -global_routing} message]} {

@@ -1,0 +1,336 @@
+# ==============================================================================
+# eco.tcl  Repair on extracted wires and incremental routing
+# ==============================================================================
+
+source flow/session.tcl
+source flow/legalize.tcl
+
+set clock_tree_built 1
+open_stage $pnr_dir/5_2_route.odb
+
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set setup_margin        10
+set slew_margin         10
+set hold_margin         5
+set hold_buffer_percent 5
+
+# ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+
+# The clock stages give some buffers and their output nets one name, which
+# Verilog does not allow and which the timer misreads in a SPEF, so such nets
+# take a suffix
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new_name ${name}_net
+        if {[$block findNet $new_name] ne "NULL"} {
+            error "net $new_name exists already"
+        }
+        $net rename $new_name
+        incr renamed
+    }
+}
+puts "names: $renamed nets renamed after the instance of the same name"
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database that it reads
+proc extract_wires {db spef} {
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash \
+        -threads $::threads flow/extract.tcl > $::pnr_dir/logs/[file rootname [file tail $spef]].extract.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+write_db $pnr_dir/5_3_eco.start.odb
+extract_wires $pnr_dir/5_3_eco.start.odb $pnr_dir/5_3_eco.before.spef
+write_stage_report 5_3_eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.drv_before.rpt
+
+# ------------------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------------------
+
+# Cells, their masters and places, and the pins of every net, so that the
+# nets that repair touches can be found afterwards
+proc layout_state {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+proc start_pass {} {
+    lassign [layout_state] ::cells_before ::nets_before
+    global_route -start_incremental
+}
+
+start_pass
+
+# ------------------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------------------
+
+# The clock stage balances the taps on estimated wires. On extracted wires
+# the centre tap, with over half of the sinks, comes out about 50 ps later
+# than the outer ones, and a clock gate that the tree builder hung a level
+# higher than the rest is early by a buffer. Sinks are therefore brought
+# within the skew goal of the latest one by delay buffers: ahead of a tap
+# whose earliest tenth is early, then ahead of each clock gate and each
+# register tree root whose sinks are early on average. The goal keeps 10 ps
+# of the specification's 80 ps in hand.
+set skew_goal     70.0
+set balance_cell  BUFx4_ASAP7_75t_L
+set balance_step  20.0
+set balance_limit 4
+
+# Latest clk_core arrival at a pin, slow corner, in ps
+proc clock_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    set clock [sta::find_clock clk_core]
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ clk_core \^ \(clock prop} [$path tag]]} {
+            continue
+        }
+        set time [expr {([$path arrival] - [$clock time rise]) * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# Sink pins below a net, through buffers and, when asked, clock gates
+proc clock_sinks {net {through_gates 1}} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pins {*}[clock_sinks $output $through_gates]
+            }
+        } elseif {[string match ICG* $master]} {
+            if {$through_gates} {
+                lappend pins {*}[clock_sinks [[$inst findITerm GCLK] getNet] 1]
+            }
+        } else {
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $pins
+}
+
+proc arrivals {pins} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin $pins {
+        set value [clock_arrival $pin]
+        if {$value eq ""} {
+            error "no clk_core arrival at $pin"
+        }
+        lappend values $value
+    }
+    return [lsort -real $values]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Delay buffers ahead of one pin while the figure of its sinks lies below the
+# floor by more than half a buffer
+proc delay_ahead {pin sinks figure name} {
+    set split [string last / $pin]
+    set inst  [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set term  [string range $pin [expr {$split + 1}] end]
+    lassign [inst_center $inst] x y
+    set added 0
+    while {$added < $::balance_limit} {
+        set values [arrivals $sinks]
+        set value  [expr {$figure eq "mean" ? [mean $values] : [lindex $values [expr {[llength $values] / 10}]]}]
+        if {$::floor - $value < $::balance_step / 2.0} {
+            break
+        }
+        set net [[$inst findITerm $term] getNet]
+        insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $::balance_cell \
+            -location [list [expr {$x / [dbu]}] [expr {$y / [dbu]}]] -buffer_name $name
+        incr added
+    }
+    if {$added > 0} {
+        puts [format "clock balance: %-48s %4d sinks, %d buffers, %s %.1f ps" $pin [llength $sinks] $added \
+            $figure [expr {$figure eq "mean" ? [mean [arrivals $sinks]] : [lindex [arrivals $sinks] [expr {[llength $sinks] / 10}]]}]]
+    }
+    return $added
+}
+
+set all_sinks [clock_sinks [$block findNet clk_core]]
+set latest [lindex [arrivals $all_sinks] end]
+set floor  [expr {$latest - $skew_goal}]
+puts [format "clock balance: %d sinks, earliest %.1f ps, latest %.1f ps, floor %.1f ps" \
+    [llength $all_sinks] [lindex [arrivals $all_sinks] 0] $latest $floor]
+
+set added 0
+foreach side {west centre east} {
+    set tap [$block findInst clk_core_tap_$side]
+    incr added [delay_ahead [$tap getName]/A [clock_sinks [$block findNet clk_core_tap_$side]] tenth clk_core_eco_tap]
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+        if {[llength $sinks] > 0} {
+            incr added [delay_ahead [$inst getName]/CLK $sinks mean clk_core_eco_gate]
+        }
+    }
+}
+foreach side {west centre east} {
+    set root [[[$block findNet clk_core_tap_${side}_regs] getFirstOutput] getInst]
+    set sinks [clock_sinks [[$root findITerm Y] getNet] 0]
+    incr added [delay_ahead [$root getName]/A $sinks mean clk_core_eco_regs]
+}
+set values [arrivals $all_sinks]
+puts [format "clock balance: %d delay buffers, sinks from %.1f to %.1f ps" $added [lindex $values 0] [lindex $values end]]
+
+# ------------------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------------------
+
+# test_mode is held constant in both modes, so repair would skip its net,
+# which runs from the south pins to the reset synchronizers and to the gate
+# at the end of every chain. Its case is lifted for the design rules.
+proc repair_rules {} {
+    set port [get_ports test_mode]
+    unset_case_analysis $port
+    with_scan_enable {
+        repair_design -slew_margin $::slew_margin
+    }
+    set_case_analysis 0 $port
+}
+
+# Timing repair leaves some long nets over the transition limit, so the
+# design rules are repaired before and after it
+proc repair_pass {} {
+    repair_rules
+    repair_timing -setup -setup_margin $::setup_margin
+    with_scan_enable {
+        repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 \
+            -max_buffer_percent $::hold_buffer_percent
+    }
+    repair_rules
+}
+
+# Only new and resized cells move in legalization. Every other cell is
+# locked in place, so that its wires stay valid. Nets whose pins changed, or
+# whose cells moved, then lose their wires and are routed again.
+proc route_pass {pass} {
+    set block [ord::get_db_block]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name]
+                || [lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    legalize 5_3_eco
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    lassign [layout_state] cells_after nets_after
+    set moved [dict create]
+    dict for {name state} $cells_after {
+        if {[dict exists $::cells_before $name] && [dict get $::cells_before $name] ne $state} {
+            dict set moved $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set touched [expr {![dict exists $::nets_before $name]
+                           || [dict get $::nets_before $name] ne [dict get $nets_after $name]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco pass $pass: $changed cells new or resized, [dict size $moved] moved, $rerouted nets lose their wires"
+
+    global_route -end_incremental -congestion_report_file $::report_dir/5_3_eco.congestion_$pass.rpt
+    detailed_route \
+        -output_drc $::report_dir/5_3_eco.drc_$pass.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter 20 \
+        -verbose 1
+
+    puts "eco pass $pass: [detailed_route_num_drvs] routing violations"
+    if {![design_is_routed]} {
+        write_db $::pnr_dir/5_3_eco.failed.odb
+        error "incremental route left nets unrouted"
+    }
+}
+
+# Repair sees the nets that it changes with no wires, so a second pass
+# repairs again on wires extracted after the first
+repair_pass
+route_pass 1
+write_db $pnr_dir/5_3_eco.pass_1.odb
+extract_wires $pnr_dir/5_3_eco.pass_1.odb $pnr_dir/5_3_eco.pass_1.spef
+write_stage_report 5_3_eco_pass_1
+
+start_pass
+repair_pass
+route_pass 2
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+save_stage 5_3_eco
+extract_wires $pnr_dir/5_3_eco.odb $pnr_dir/5_3_eco.spef
+write_stage_report 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.drv.rpt
+foreach corner {slow fast} {
+    use_derates $corner
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $report_dir/5_3_eco.setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $report_dir/5_3_eco.hold_$corner.rpt
+}
+use_derates slow
