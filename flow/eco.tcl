@@ -199,7 +199,7 @@ puts [format "clock balance: %d sinks, earliest %.1f ps, latest %.1f ps, floor %
 set added 0
 foreach side {west centre east} {
     set tap [$block findInst clk_core_tap_$side]
-    incr added [delay_ahead [$tap getName]/A [clock_sinks [$block findNet clk_core_tap_$side]] tenth clk_core_eco_tap]
+    incr added [delay_ahead [$tap getName]/A [clock_sinks [[$tap findITerm Y] getNet]] tenth clk_core_eco_tap]
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -210,7 +210,11 @@ foreach inst [$block getInsts] {
     }
 }
 foreach side {west centre east} {
-    set root [[[$block findNet clk_core_tap_${side}_regs] getFirstOutput] getInst]
+    set regs [$block findNet clk_core_tap_${side}_regs]
+    if {$regs eq "NULL"} {
+        error "no register tree below tap $side"
+    }
+    set root [[$regs getFirstOutput] getInst]
     set sinks [clock_sinks [[$root findITerm Y] getNet] 0]
     incr added [delay_ahead [$root getName]/A $sinks mean clk_core_eco_regs]
 }
