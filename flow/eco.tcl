@@ -93,13 +93,11 @@ start_pass
 # the centre tap, with over half of the sinks, comes out about 50 ps later
 # than the outer ones, and a clock gate that the tree builder hung a level
 # higher than the rest is early by a buffer. Sinks are therefore brought
-# within the skew goal of the latest one by delay buffers: ahead of a tap
-# whose earliest tenth is early, then ahead of each clock gate and each
-# register tree root whose sinks are early on average. The goal keeps 10 ps
-# of the specification's 80 ps in hand.
-set skew_goal     70.0
+# within the skew goal of the latest one by delay buffers, ahead of each tap,
+# clock gate and register tree root whose earliest tenth of sinks is early.
+# The goal keeps 15 ps of the specification's 80 ps in hand.
+set skew_goal     65.0
 set balance_cell  BUFx4_ASAP7_75t_L
-set balance_step  20.0
 set balance_limit 4
 
 # Latest clk_core arrival at a pin, slow corner, in ps
@@ -160,22 +158,21 @@ proc arrivals {pins} {
     return [lsort -real $values]
 }
 
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+proc earliest_tenth {pins} {
+    set values [arrivals $pins]
+    return [lindex $values [expr {[llength $values] / 10}]]
 }
 
-# Delay buffers ahead of one pin while the figure of its sinks lies below the
-# floor by more than half a buffer
-proc delay_ahead {pin sinks figure name} {
+# Delay buffers ahead of one pin while the earliest tenth of its sinks lies
+# below the floor
+proc delay_ahead {pin sinks name} {
     set split [string last / $pin]
     set inst  [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
     set term  [string range $pin [expr {$split + 1}] end]
     lassign [inst_center $inst] x y
     set added 0
     while {$added < $::balance_limit} {
-        set values [arrivals $sinks]
-        set value  [expr {$figure eq "mean" ? [mean $values] : [lindex $values [expr {[llength $values] / 10}]]}]
-        if {$::floor - $value < $::balance_step / 2.0} {
+        if {[earliest_tenth $sinks] >= $::floor} {
             break
         }
         set net [[$inst findITerm $term] getNet]
@@ -184,8 +181,8 @@ proc delay_ahead {pin sinks figure name} {
         incr added
     }
     if {$added > 0} {
-        puts [format "clock balance: %-48s %4d sinks, %d buffers, %s %.1f ps" $pin [llength $sinks] $added \
-            $figure [expr {$figure eq "mean" ? [mean [arrivals $sinks]] : [lindex [arrivals $sinks] [expr {[llength $sinks] / 10}]]}]]
+        puts [format "clock balance: %-48s %4d sinks, %d buffers, earliest tenth at %.1f ps" $pin \
+            [llength $sinks] $added [earliest_tenth $sinks]]
     }
     return $added
 }
@@ -199,13 +196,13 @@ puts [format "clock balance: %d sinks, earliest %.1f ps, latest %.1f ps, floor %
 set added 0
 foreach side {west centre east} {
     set tap [$block findInst clk_core_tap_$side]
-    incr added [delay_ahead [$tap getName]/A [clock_sinks [[$tap findITerm Y] getNet]] tenth clk_core_eco_tap]
+    incr added [delay_ahead [$tap getName]/A [clock_sinks [[$tap findITerm Y] getNet]] clk_core_eco_tap]
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
         if {[llength $sinks] > 0} {
-            incr added [delay_ahead [$inst getName]/CLK $sinks mean clk_core_eco_gate]
+            incr added [delay_ahead [$inst getName]/CLK $sinks clk_core_eco_gate]
         }
     }
 }
@@ -216,7 +213,7 @@ foreach side {west centre east} {
     }
     set root [[$regs getFirstOutput] getInst]
     set sinks [clock_sinks [[$root findITerm Y] getNet] 0]
-    incr added [delay_ahead [$root getName]/A $sinks mean clk_core_eco_regs]
+    incr added [delay_ahead [$root getName]/A $sinks clk_core_eco_regs]
 }
 set values [arrivals $all_sinks]
 puts [format "clock balance: %d delay buffers, sinks from %.1f to %.1f ps" $added [lindex $values 0] [lindex $values end]]
