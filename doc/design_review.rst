@@ -296,7 +296,10 @@ The high and medium findings below have no fault, for the reasons given.
 =====  ==========================================================================
 ID     Reason
 =====  ==========================================================================
-L5     The gated branches are balanced by the clock-tree stage, and the skew
-       script reads the built tree. A fault would have to rebuild the clock
-       tree and route the block.
+L5     The gated branches are balanced twice, by the clock-tree stage on
+       estimated wires and by the repair stage on extracted wires, and the
+       skew script reads the routed tree. A fault has to rerun the repair
+       stage with its two routing passes, about 45 minutes, and none has been
+       written yet. Without the second balance the extracted sinks of the
+       second full pass lay 113.1 ps apart (runs/full_pass_2.rst).
 =====  ==========================================================================

@@ -111,22 +111,25 @@ floorplan stage derives it:
 
 ## Test command
 
-    make test
+    make -j4 test THREADS=8
 
 `make test` runs the reference model's tests, `signoff run signoff/ivory_sch.toml --only
 lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run
---early` on the placed database, every floorplan check on the legalized placement and the
-failure cases of the project's own checks.
+--early` on the placed database, every floorplan check on the legalized placement (taps in
+every row segment included), the pick-stage timing check and the failure cases of the
+project's own checks. Under `-j4` the bench runs on six cores beside the flow on eight.
 CI calls it through `.ci/run`.
 
     make signoff
 
-`make signoff` builds every result from the checkout, through detailed routing, filler, the
-final netlists and the GDS, then runs `signoff run signoff/ivory_sch.toml` (every group, faults
-included) and the project's own checks of the finished design with their failure cases: scan
-flush, the four-state reset check on the RTL and both netlists, SLVT share, clock skew and
-insertion at every sink, the clock-layer report and the floorplan check. It takes about three
-hours on eight threads, and `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+`make signoff` builds every result from the checkout, through detailed routing, the repair
+stage on extracted wires, filler, the final netlists and the GDS, then runs `signoff run
+signoff/ivory_sch.toml` (every group, faults included) and the project's own checks of the
+finished design with their failure cases: scan flush, the four-state reset check on the RTL and
+both netlists, SLVT share, clock skew and insertion at every sink, the clock-layer report on
+the routed wires and on the route guides, the pick-stage timing check and the floorplan check.
+It takes about three and a half hours on eight threads, and `make signoff
+SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 ## Tools
 
@@ -136,8 +139,9 @@ The project needs the installed tools below. Nothing is copied from them into th
 |---|---|
 | `signoff` | sign-off of the block; only SIGNOFF PASS counts as signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) | synthesis |
-| OpenROAD | the project's own floorplan, power grid, scan, placement, clock, routing and finishing stages |
-| Yosys with read_slang | synthesis front end |
+| OpenROAD | the project's own floorplan, power grid, scan, placement, clock, routing, repair and finishing stages, and wire extraction |
+| Yosys with read_slang | synthesis front end, and the pick-stage timing check |
+| OpenSTA (`sta`) | the pick-stage timing check |
 | Verilator, Icarus Verilog | bench, four-state reset check, scan flush |
 | KLayout | layout pictures and the GDS |
 | Python 3 | model, case generator, project checks |
