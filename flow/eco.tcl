@@ -252,6 +252,7 @@ proc repair_pass {} {
 proc route_pass {pass} {
     set block [ord::get_db_block]
     set changed 0
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $::cells_before $name]
@@ -259,13 +260,12 @@ proc route_pass {pass} {
             incr changed
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     legalize 5_3_eco
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 
     lassign [layout_state] cells_after nets_after
@@ -320,6 +320,10 @@ write_stage_report 5_3_eco_pass_1
 start_pass
 repair_pass
 route_pass 2
+
+check_placement -verbose
+check_macros
+check_constraints
 
 # ------------------------------------------------------------------------------
 # Results
