@@ -256,7 +256,8 @@ synthesizes ``pick_tree`` alone at 1,024 tenants onto RVT cells at the slow
 corner and times it with the budget of the specification, section 15, with
 an ideal clock and no wires. It measures logic depth only, and wires are left
 to placed timing. The two-stage pick meets the budget with +132.6 ps of slack
-in its worst stage, and the one-stage pick of the fault misses it by 275.9 ps.
+in its worst stage, and the one-stage pick of the fault misses it by 275.9 ps
+(runs/review_faults.rst).
 
 ``b3_trunk_layers`` reruns the global-route stage from the built clock tree
 and fails the clock-layer report read on the route guides, which the

@@ -171,3 +171,15 @@ buffer nets of about 1 um route on the lower layers alone.
 Every miss stands in ``signoff/pending`` with its figure and cause. Not run:
 DRC on the windows that the tool did not draw, an extracted-wire repair
 after routing, and hold repair in shift mode.
+
+Correction
+==========
+
+The clock skew and insertion above (57.6 ps and 252.4 ps) are wrong. The
+skew script extracted the routed clock but never read the result back, so it
+timed a clock with no wires. The script now reads its extraction back
+(commit fde48cf). On the routed database of the second pass it gave 125.1 ps
+of skew before the repair stage, with the 13 trunk nets that shared their
+instance's name read without wires, and 90.0 ps with 372.2 ps of insertion
+on the final design (runs/full_pass_2.rst). The first pass's database was not
+measured again.

@@ -5,9 +5,10 @@ Ivory-SCH runs
 Each run that decided something is listed below, failed ones too. Slack is at
 the slow corner with the long-life derates, with ideal clocks before the
 clock tree and propagated clocks after it, and with wires estimated from
-placement or from the global routes. Hold is the worst hold slack at the fast
-corner. Overflow is the global router's, DRC the detailed router's count.
-Area is standard-cell area without the macros.
+placement or from the global routes, or extracted where the stage is the
+detailed route or the repair stage of the second pass. Hold is the worst
+hold slack at the fast corner. Overflow is the global router's, DRC the
+detailed router's count. Area is standard-cell area without the macros.
 
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================
 Run                   Stage reached   WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)       Record
@@ -34,4 +35,11 @@ full pass             clock tree      +0.7          0.0         -0.8       n/a  
 full pass             global route    -12.3         -136.1      +6.8       0         n/a    9,287            full_pass.rst
 full pass             detailed route  n/a           n/a         n/a        0         0      9,287            full_pass.rst
 full pass, sign-off   GDS             -33.6         -1,098      -4.7       0         0      9,287            full_pass.rst
+second pass           placed          -2.2          -2.6        +0.3       n/a       n/a    8,844            full_pass_2.rst
+second pass           clock tree      +1.0          0.0         -0.2       n/a       n/a    9,267            full_pass_2.rst
+second pass           global route    -5.6          -10.7       +4.7       0         n/a    9,554            full_pass_2.rst
+second pass           detailed route  -23.6         -344.9      -4.9       0         0      9,554            full_pass_2.rst
+second pass           repair stage    -1.3          -2.3        +7.7       0         0      9,580            full_pass_2.rst
+pass 2, sign-off      GDS             -1.3          -2.3        +7.7       0         0      9,580            full_pass_2.rst
+review faults         global route    n/a           n/a         n/a        0         n/a    n/a              review_faults.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================
