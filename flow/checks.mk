@@ -24,15 +24,17 @@ EXPECT_FAIL     = sh scripts/expect_fail.sh
 .PHONY: check-clock-guides check-clock-guides-unrouted
 .PHONY: check-scan-flush check-scan-flush-bad check-scan-flush-damaged
 .PHONY: check-pick-timing check-pick-timing-bad
+.PHONY: check-tied-gates-synth check-tied-gates-final check-tied-gates-bad
 
 # Checks of the finished design
 checks: check-reset-x check-reset-x-synth check-reset-x-final check-slvt \
         check-clock-skew check-clock-layers check-clock-guides check-scan-flush \
-        check-pick-timing
+        check-pick-timing check-tied-gates-synth check-tied-gates-final
 
 # Failure cases that need only the checkout
 checks-bad: check-reset-x-bad check-slvt-bad check-clock-skew-bad \
-            check-clock-layers-bad check-scan-flush-bad check-pick-timing-bad
+            check-clock-layers-bad check-scan-flush-bad check-pick-timing-bad \
+            check-tied-gates-bad
 
 # Failure cases on the flow's own databases and netlist
 checks-bad-flow: check-clock-skew-tight check-clock-skew-unbuilt check-clock-skew-names \
@@ -151,3 +153,18 @@ check-pick-timing:
 check-pick-timing-bad:
 	$(EXPECT_FAIL) 1 'PICK TIMING FAIL worst slack' python3 scripts/pick_timing/run.py --tenants 512 \
 	  --period 900 --out $(PICK_TIMING_DIR)/short_period
+
+# ------------------------------------------------------------------------------
+# Gates with tied inputs alone
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist holds each scan output at 0 through a buffer until
+# the chains are stitched
+check-tied-gates-synth:
+	python3 scripts/tied_gates.py $(SYNTH_NETLIST) --placeholder-port scan_out
+
+check-tied-gates-final:
+	python3 scripts/tied_gates.py $(FINAL_NETLIST)
+
+check-tied-gates-bad:
+	$(EXPECT_FAIL) 1 'TIED GATES FAIL 2 gates' python3 scripts/tied_gates.py tests/cases/tied_gates_bad.v

@@ -54,3 +54,9 @@ export ABC_AREA                = 0
 # instance path for the region assignment of the floorplan.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Constants cross unit boundaries only with the hierarchy pass. Without it,
+# at 512 tenants the always-zero top bit of every tenant number left 62 gates
+# whose inputs were all tied, such as an OR tree of the banks' saturation
+# tenants that drove a 90 um net.
+export SYNTH_OPT_HIER          = 1
