@@ -18,7 +18,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$
 # The final stage writes its DEF and netlists beside the database
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.pg.v: $(PNR_DIR)/6_final.odb ;
 
-route: $(PNR_DIR)/6_final.odb $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png
+route: $(PNR_DIR)/6_final.odb $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png $(PNR_DIR)/layout.png
 
 gds: $(PNR_DIR)/6_final.gds
 
@@ -41,6 +41,9 @@ $(PNR_DIR)/congestion.png: $(PNR_DIR)/reports/5_1_grt.congestion.csv flow/conges
 
 $(PNR_DIR)/route.png: $(PNR_DIR)/6_final.def flow/route_image.py
 	$(KLAYOUT_PYTHON) flow/route_image.py $(PNR_DIR)/6_final.def $@
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.def flow/layout_image.py
+	$(KLAYOUT_PYTHON) flow/layout_image.py $(PNR_DIR)/6_final.def $@
 
 # ------------------------------------------------------------------------------
 # GDS
