@@ -152,7 +152,7 @@ test-checks: checks-bad check-floorplan-bad check-pick-timing
 # The whole flow to GDS, the sign-off command, and the project's own checks
 # of the finished design with their failure cases. Every step runs, and the
 # target fails at the end if any of them failed.
-signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png
+signoff: $(PNR_DIR)/6_final.gds $(PNR_DIR)/route.png $(PNR_DIR)/congestion.png $(PNR_DIR)/layout.png
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
