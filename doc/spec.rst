@@ -18,9 +18,8 @@ The block is closed flat as the level ``ivory_sch`` on ASAP7, at 800 MHz on
 ``clk_reg`` at 100 MHz, asynchronous to ``clk_core``.
 
 The block is built from the units below. The cell counts are the plan's first
-estimates for 1,024 tenants, before scan and repair. Synthesis gave 88,595
-cells at 1,024 tenants and 67,520 at 512, with the banks, the pick trees and
-the rate-class read ports well above these estimates.
+estimates for 1,024 tenants, before scan and repair, and are kept as they were
+made.
 
 =================================  =============================================  =======
 Module                             Function                                       Cells
@@ -48,6 +47,27 @@ the rows swept (``ROWS`` = ``TENANTS`` / 8, which is 64 at 512 and 128 at
 lives in bank ``t[2:0]`` at row ``t[9:3]``, so consecutive tenants fall in
 different banks. The macros stay 128 x 64 at any setting, and rows at or
 above ``ROWS`` are unused.
+
+The first synthesis at full size gave 88,595 cells at 1,024 tenants and 67,520
+at 512, well above the first estimates for the banks, the pick trees and the
+eight rate-class read ports of ``replenish``. The planned size of the block is
+therefore corrected to about 68,000 synthesized cells and about 81,000 routed
+cells at 512 tenants, with scan, clock tree and repair. The unit counts of that
+first synthesis are given in the following table. They include buffers and
+inverters and exclude the eight SRAM macros. No function was cut and nothing
+was added to reach a size.
+
+==============================  =============  =============
+Units                           1,024 tenants  512 tenants
+==============================  =============  =============
+``bank_pipe`` (8)               22,845         22,461
+``elig_bitmap``                 14,203         7,157
+``pick_tree``, ``ffs32``        28,218         14,502
+``replenish``                   19,425         19,216
+``reg_block``, ``reg_bridge``   2,623          2,634
+Ingress, grant queue, top       1,281          1,550
+Total                           88,595         67,520
+==============================  =============  =============
 
 2. Tenant state
 ===============
