@@ -238,6 +238,26 @@ Enqueue and grant, one tenant                 Both take effect in slot order, an
                                               grant's own write-back lands, and an enqueue
                                               that lands before it cannot make the tenant
                                               eligible while the grant is in flight.
+Enqueue and grant, two tenants of one bank    The grant wins the slot. The refused enqueue
+                                              holds the bank from the next cycle until it
+                                              enters, so only the grant picked in the
+                                              refusal cycle can also take a slot ahead of
+                                              it. Urgent sweep visits and register accesses
+                                              aside, the enqueue enters at most 2 cycles
+                                              after its first refusal.
+Picks and a bank hold                         The pick order is fixed, cycle by cycle, by
+                                              the specification, section 4.2. A hold keeps
+                                              its bank's tenants from the pick registered
+                                              at the end of its cycle and from the next
+                                              one. In a cycle in which a group's first two
+                                              eligible tenants, in index order, are both
+                                              held or the last winner, the group offers no
+                                              tenant, even one in another bank. A tenant can
+                                              therefore be passed over, and a cycle can pass
+                                              without a pick. With ``grant_ready`` high and
+                                              the grant queue empty, the grant of the pick
+                                              registered at edge ``e`` transfers at edge
+                                              ``e`` + 5.
 Field write and grant, one tenant             Both take effect in slot order. A surplus grant
                                               uses the new weight, and a guaranteed grant the
                                               new credit, only if the write entered the bank

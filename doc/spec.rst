@@ -142,22 +142,47 @@ after a pick from a bitmap its pointer moves to the winner plus 1, modulo
 ``TENANTS``.
 
 P1
-  reads the bitmap flops, masks the winner registered at the start of its
-  cycle and the tenants of held banks (section 5.3), and registers, for each
-  group of 32 tenants and each bitmap, the first and the second eligible tenant
-  in round-robin order from the bitmap's pointer. It also registers the pointer
-  values it used.
+  reads the bitmap flops and masks the winner registered at the start of its
+  cycle and the tenants of the banks held in its cycle (section 5.3). For each
+  group of 32 tenants and each bitmap it registers the first and the second
+  tenant left, in index order. For the group that holds the bitmap's pointer
+  it also registers every tenant left above the pointer, and it registers the
+  pointer values it used.
 
 P2
-  masks the winner registered at the start of its cycle, replacing that first
-  candidate by the second, masks held banks again, and chooses among the 32
-  groups in round-robin order from P1's pointer. It takes the guaranteed winner
-  when there is one, else the surplus winner, and registers a valid flag, the
-  winner's tenant and whether it is guaranteed.
+  masks again the winner registered at the start of its cycle and the tenants
+  of the banks held in its cycle. Each group then offers the first of its two
+  registered tenants that is left. P2 takes the first tenant left above the
+  pointer in the pointer's group, else the offer of the first group above that
+  group, else the offer of the first group from group 0. It takes the
+  guaranteed winner when there is one, else the surplus winner, and registers a
+  valid flag, the winner's tenant and whether it is guaranteed.
 
 A pick is made only while CONTROL.sched_enable is 1, the init sweep has ended
 and the grant queue has a free entry (section 6). The round-robin order starts
 at the pointer as P1 read it, which can be one pick old.
+
+While no bank is held, the two candidates of each group are enough, because
+P2 removes at most one of them, the winner it sees, and the pick is the next
+eligible tenant in round-robin order that is not in flight. A bank hold
+removes more, and the pick order under a hold is fixed by the rules above as
+follows.
+
+- A bank held in the P1 cycle is left out of the P2 that follows, even if its
+  hold has fallen by then. A hold that lasts one cycle therefore keeps the
+  bank's tenants from two picks.
+- A group offers the second candidate when the first is the winner or lies in
+  a held bank. When both are removed, the group offers nothing in that cycle,
+  even when it holds a third eligible tenant in a bank that is not held.
+- No tenant of a bank held in the P2 cycle is picked, and no tenant is picked
+  while in flight.
+
+A pick slot can thus be lost while a hold is high. For example, with tenants
+0, 1 and 2 eligible in the same bitmap, the pointer outside group 0, tenant 0
+just registered as winner and bank 1 held, P2 offers nothing, although tenant 2
+is eligible in a bank that is not held. The reference model follows these
+rules cycle by cycle, and the testbench checks the grants of such cases at
+the edge that the model gives.
 
 4.3 Grants in flight
 --------------------
@@ -409,9 +434,11 @@ that is not in flight.
 The issue rate is the number of grants transferred over the number of cycles
 in which at least 8 tenants are eligible and ``grant_ready`` is high. It is 1.0,
 and the testbench reports it as ``FIGURE grant_rate`` from its workload run.
-A bank hold removes only its own bank's tenants from the pick, so a pick slot
-is lost only when all eligible tenants that are not in flight lie in held
-banks. The workload spreads its tenants over the banks for that reason.
+A bank hold removes its own bank's tenants from two picks, and it can also
+leave a group with no offer while the group holds an eligible tenant in another
+bank (section 4.2). A pick slot can therefore be lost in a cycle in which a
+hold is high. The workload spreads its tenants over the banks and groups, and
+its figure is measured with the holds that its own enqueues raise.
 
 12.3 Grant-queue depth
 ----------------------

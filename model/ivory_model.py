@@ -373,3 +373,215 @@ class Scheduler:
             self.set_credit(self.tenant_sel, data)
         elif address == REG_TENANT_DEFICIT:
             self.set_deficit(self.tenant_sel, data)
+
+# -----------------------------------------------------------------------------
+# Pick stages
+# -----------------------------------------------------------------------------
+
+GROUP_SIZE = 32
+GUARANTEED = 0
+SURPLUS    = 1
+
+
+class StageOne(NamedTuple):
+    candidates: tuple
+    head_group: int
+    head:       tuple
+
+
+class PickStages:
+    """P1 and P2 of the pick, one call per clk_core cycle."""
+
+    def __init__(self, tenants=1024, pointers=None):
+        self.tenants = tenants
+        self.groups = tenants // GROUP_SIZE
+        self.last = list(pointers) if pointers else [tenants - 1, tenants - 1]
+        self.pick: Optional[Pick] = None
+        self.registered = tuple(StageOne(tuple(() for _ in range(self.groups)),
+                                         self.last[m] // GROUP_SIZE, ())
+                                for m in (GUARANTEED, SURPLUS))
+
+    def pointer(self, bitmap):
+        if self.pick is not None and self.pick.guaranteed == (bitmap == GUARANTEED):
+            return self.pick.tenant
+        return self.last[bitmap]
+
+    def usable(self, tenant, held):
+        winner = self.pick.tenant if self.pick is not None else None
+        return tenant != winner and tenant % BANKS not in held
+
+    # The first two usable tenants of every group in index order, and the
+    # pointer group's usable tenants above the pointer
+    def stage_one(self, bitmaps, held):
+        result = []
+        for bitmap in (GUARANTEED, SURPLUS):
+            pointer = self.pointer(bitmap)
+            head_group = pointer // GROUP_SIZE
+            candidates = [[] for _ in range(self.groups)]
+            head = []
+            for tenant in sorted(bitmaps[bitmap]):
+                if not self.usable(tenant, held):
+                    continue
+                group = tenant // GROUP_SIZE
+                if len(candidates[group]) < 2:
+                    candidates[group].append(tenant)
+                if group == head_group and tenant > pointer:
+                    head.append(tenant)
+            result.append(StageOne(tuple(tuple(found) for found in candidates), head_group,
+                                   tuple(head)))
+        return tuple(result)
+
+    # Head first, then the groups above the pointer group, then every group
+    # from 0. A group whose two candidates are both removed offers nothing.
+    def stage_two(self, held):
+        chosen = []
+        for bitmap in (GUARANTEED, SURPLUS):
+            stage = self.registered[bitmap]
+            head = [tenant for tenant in stage.head if self.usable(tenant, held)]
+            offers = {}
+            for group, found in enumerate(stage.candidates):
+                usable = [tenant for tenant in found if self.usable(tenant, held)]
+                if usable:
+                    offers[group] = usable[0]
+            later = [offers[group] for group in sorted(offers) if group > stage.head_group]
+            if head:
+                chosen.append(head[0])
+            elif later:
+                chosen.append(later[0])
+            elif offers:
+                chosen.append(offers[min(offers)])
+            else:
+                chosen.append(None)
+        return chosen
+
+    def step(self, bitmaps, held=frozenset(), allow=True) -> Optional[Pick]:
+        stage = self.stage_one(bitmaps, held)
+        guaranteed, surplus = self.stage_two(held)
+
+        if self.pick is not None:
+            self.last[GUARANTEED if self.pick.guaranteed else SURPLUS] = self.pick.tenant
+
+        if allow and guaranteed is not None:
+            self.pick = Pick(guaranteed, True)
+        elif allow and surplus is not None:
+            self.pick = Pick(surplus, False)
+        else:
+            self.pick = None
+        self.registered = stage
+        return self.pick
+
+# -----------------------------------------------------------------------------
+# Idle timeline
+# -----------------------------------------------------------------------------
+
+ENQUEUE_UPDATE = 4
+GRANT_UPDATE   = 4
+GRANT_PORT     = 5
+SHADOW_EDGES   = 3
+
+
+class Timed(NamedTuple):
+    edge:   int
+    result: Union[Grant, Drop]
+
+
+class Timeline:
+    """Enqueues at fixed edges into a block that is otherwise idle.
+
+    grant_ready stays high, no register access runs and no sweep is urgent,
+    so only enqueues and grants take bank slots. Edge 0 is the first
+    enqueue transfer.
+    """
+
+    def __init__(self, scheduler: Scheduler, pointers=None):
+        self.scheduler = scheduler
+        self.stages = PickStages(scheduler.tenants, pointers)
+
+    def eligible(self, tenant):
+        entry = self.scheduler.state[tenant]
+        return entry.guaranteed_eligible, entry.surplus_eligible
+
+    def run(self, enqueues, settle=16):
+        """enqueues holds (tenant, bytes, idle cycles after it)."""
+        transfers = {}
+        edge = 0
+        for tenant, size, idle in enqueues:
+            transfers[edge] = (tenant, size)
+            edge += 1 + idle
+        last_transfer = edge
+
+        bitmaps = (set(), set())
+        for tenant in range(self.scheduler.tenants):
+            guaranteed, surplus = self.eligible(tenant)
+            if guaranteed:
+                bitmaps[GUARANTEED].add(tenant)
+            if surplus:
+                bitmaps[SURPLUS].add(tenant)
+
+        ingress = []
+        held = frozenset()
+        updates = {}
+        picked = {}
+        results = []
+        quiet = 0
+        cycle = 0
+
+        while True:
+            if cycle in transfers:
+                ingress.append(transfers[cycle])
+
+            # Bank slots: a grant wins, a refused enqueue holds its bank
+            pick = self.stages.pick
+            refused = frozenset()
+            if pick is not None:
+                picked[cycle] = pick.tenant
+                self.scheduler.in_flight.add(pick.tenant)
+                result = self.scheduler.complete(pick)
+                updates.setdefault(cycle + GRANT_UPDATE, []).append((pick.tenant, True))
+                results.append(Timed(cycle + GRANT_PORT, result))
+            accepted = False
+            if ingress:
+                tenant, size = ingress[0]
+                if pick is not None and pick.tenant % BANKS == tenant % BANKS:
+                    refused = frozenset({tenant % BANKS})
+                else:
+                    self.scheduler.enqueue(tenant, size)
+                    updates.setdefault(cycle + ENQUEUE_UPDATE, []).append((tenant, False))
+                    accepted = True
+
+            self.stages.step(bitmaps, held)
+
+            # Bitmap writes at the next edge. Another operation's write-back
+            # never sets the bits of a tenant in flight, and the pick clear
+            # wins over every write.
+            landing = cycle + 1
+            for tenant, own in updates.pop(landing, []):
+                guaranteed, surplus = self.eligible(tenant)
+                shadowed = any(picked.get(edge) == tenant
+                               for edge in range(landing - SHADOW_EDGES, landing))
+                if not own and shadowed:
+                    guaranteed = surplus = False
+                for bitmap, value in ((GUARANTEED, guaranteed), (SURPLUS, surplus)):
+                    if value:
+                        bitmaps[bitmap].add(tenant)
+                    else:
+                        bitmaps[bitmap].discard(tenant)
+            if pick is not None:
+                bitmaps[GUARANTEED].discard(pick.tenant)
+                bitmaps[SURPLUS].discard(pick.tenant)
+
+            # Ingress of two entries, ready while one is free
+            if landing in transfers and len(ingress) >= 2:
+                raise RuntimeError(f"enqueue at edge {landing} finds the ingress full")
+            if accepted:
+                ingress.pop(0)
+            held = refused
+
+            busy = (ingress or updates or self.stages.pick is not None
+                    or any(bitmaps) or landing < last_transfer)
+            quiet = 0 if busy else quiet + 1
+            cycle += 1
+            if quiet >= settle:
+                return sorted(results)
+            if cycle > last_transfer + 10000:
+                raise RuntimeError("timeline does not settle")

@@ -5,7 +5,8 @@
 import unittest
 
 from ivory_model import (
-    BACKLOG_MAX, COUNTER_MASK, Drop, Grant, Pick, RESET_WORD, Scheduler, Tenant,
+    BACKLOG_MAX, COUNTER_MASK, Drop, Grant, Pick, PickStages, RESET_WORD, Scheduler, Tenant,
+    Timed, Timeline,
     REG_CONTROL, REG_DROP_COUNT, REG_ENQ_COUNT, REG_EPOCH_LEN, REG_ERROR,
     REG_GRANT_BYTES, REG_GRANT_COUNT, REG_ID, REG_RATE_CLASS, REG_SAT_COUNT,
     REG_SURPLUS_SHIFT, REG_TENANT_CREDIT, REG_TENANT_DEFICIT, REG_TENANT_RATE_CLASS,
@@ -319,6 +320,129 @@ class TestPickOrder(unittest.TestCase):
         self.assertIsNone(scheduler.next_grant())
         scheduler.write_register(REG_CONTROL, 1)
         self.assertEqual(scheduler.next_grant(), (1, 32))
+
+
+# -----------------------------------------------------------------------------
+# Pick stages
+# -----------------------------------------------------------------------------
+
+def surplus_bits(*tenants):
+    return (set(), set(tenants))
+
+
+class TestPickStages(unittest.TestCase):
+
+    def test_two_cycles_to_the_first_pick(self):
+        stages = PickStages(512)
+        self.assertIsNone(stages.step(surplus_bits(40)))
+        self.assertEqual(stages.step(surplus_bits(40)), Pick(40, False))
+
+    def test_guaranteed_wins(self):
+        stages = PickStages(512)
+        bitmaps = ({300}, {10, 300})
+        stages.step(bitmaps)
+        self.assertEqual(stages.step(bitmaps), Pick(300, True))
+
+    def test_round_robin_from_last_winner(self):
+        stages = PickStages(512, pointers=(0, 70))
+        bitmaps = surplus_bits(3, 69, 71, 200)
+        stages.step(bitmaps)
+        self.assertEqual(stages.step(bitmaps), Pick(71, False))
+
+    def test_winner_replaced_by_second(self):
+        stages = PickStages(512)
+        stages.step(surplus_bits(0, 1))
+        self.assertEqual(stages.step(surplus_bits(0, 1)), Pick(0, False))
+        self.assertEqual(stages.step(surplus_bits(1)), Pick(1, False))
+
+    def test_held_first_replaced_by_second(self):
+        stages = PickStages(512)
+        stages.step(surplus_bits(0, 1))
+        self.assertEqual(stages.step(surplus_bits(0, 1), held={0}), Pick(1, False))
+
+    def test_third_tenant_waits_when_both_candidates_are_removed(self):
+        stages = PickStages(512)
+        bitmaps = surplus_bits(0, 1, 2)
+        stages.step(bitmaps)
+        self.assertEqual(stages.step(bitmaps), Pick(0, False))
+        self.assertIsNone(stages.step(surplus_bits(1, 2), held={1}))
+        self.assertEqual(stages.step(surplus_bits(1, 2)), Pick(2, False))
+
+    def test_hold_hides_its_bank_one_cycle_longer(self):
+        stages = PickStages(512)
+        self.assertIsNone(stages.step(surplus_bits(5), held={5}))
+        self.assertIsNone(stages.step(surplus_bits(5)))
+        self.assertEqual(stages.step(surplus_bits(5)), Pick(5, False))
+
+    def test_pointer_group_above_the_pointer_first(self):
+        stages = PickStages(512, pointers=(0, 36))
+        bitmaps = surplus_bits(33, 34, 39, 90)
+        stages.step(bitmaps)
+        self.assertEqual(stages.step(bitmaps, held={7}), Pick(90, False))
+
+    def test_nothing_picked_while_not_allowed(self):
+        stages = PickStages(512)
+        stages.step(surplus_bits(9))
+        self.assertIsNone(stages.step(surplus_bits(9), allow=False))
+        self.assertEqual(stages.step(surplus_bits(9)), Pick(9, False))
+
+
+# -----------------------------------------------------------------------------
+# Idle timeline
+# -----------------------------------------------------------------------------
+
+def timed_grants(results):
+    return [(timed.edge, timed.result.tenant, timed.result.bytes) for timed in results]
+
+
+class TestTimeline(unittest.TestCase):
+
+    def test_first_grant_after_eleven_cycles(self):
+        scheduler = Scheduler(512)
+        results = Timeline(scheduler).run([(5, 20, 0)])
+        self.assertEqual(results, [Timed(11, Grant(5, 20))])
+
+    def test_loop_of_six_cycles(self):
+        scheduler = Scheduler(512)
+        results = Timeline(scheduler).run([(5, 70, 0)])
+        self.assertEqual(timed_grants(results), [(11, 5, 32), (17, 5, 32), (23, 5, 6)])
+
+    def test_enqueue_refused_by_a_grant_holds_its_bank(self):
+        scheduler = Scheduler(512)
+        results = Timeline(scheduler).run([(8, 10, 0), (9, 10, 0), (0, 10, 3), (16, 10, 0)])
+        self.assertEqual(timed_grants(results), [(11, 8, 10), (12, 9, 10), (15, 0, 10),
+                                                 (18, 16, 10)])
+
+    # First candidate held, second the last winner: no pick at edge 28
+    def test_held_first_and_last_winner(self):
+        scheduler = Scheduler(512)
+        for tenant in (289, 297, 306):
+            guaranteed_only(scheduler, tenant, 60000)
+        results = Timeline(scheduler).run([(289, 10, 19), (297, 20, 0), (306, 5000, 0),
+                                           (289, 40, 3), (313, 0, 0)])
+        self.assertEqual(timed_grants(results), [(11, 289, 10), (31, 297, 20), (32, 306, 4096),
+                                                 (35, 289, 40), (38, 306, 904)])
+
+    # First candidate the last winner, second held: the second waits for the hold
+    def test_last_winner_and_held_second(self):
+        scheduler = Scheduler(512)
+        results = Timeline(scheduler).run([(36, 10, 19), (44, 10, 0), (292, 50, 0),
+                                           (300, 10, 3), (316, 0, 0)])
+        self.assertEqual(timed_grants(results), [(11, 36, 10), (31, 44, 10), (32, 292, 32),
+                                                 (36, 300, 10), (38, 292, 18)])
+
+    def test_outcome_does_not_depend_on_the_pointers(self):
+        enqueues = [(36, 10, 19), (44, 10, 0), (292, 50, 0), (300, 10, 3), (316, 0, 0)]
+        outcomes = [Timeline(Scheduler(512), pointers).run(enqueues)
+                    for pointers in ((0, 0), (511, 511), (263, 37))]
+        self.assertEqual(outcomes[0], outcomes[1])
+        self.assertEqual(outcomes[0], outcomes[2])
+
+    # Edge 6 finds tenant 0 picked, so the enqueues of bank 0 queue up
+    def test_full_ingress_is_refused(self):
+        scheduler = Scheduler(512)
+        with self.assertRaises(RuntimeError):
+            Timeline(scheduler).run([(0, 10, 5), (8, 10, 0), (16, 10, 0), (24, 10, 0)])
 
 
 # -----------------------------------------------------------------------------

@@ -134,6 +134,25 @@ from   = ["u_reg_block/ack_rdata*"]
 reason = "held read data, sampled into reg_rdata only under the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
+# Mutants that survived the draw with seed 2, caught by the testbench
+# ------------------------------------------------------------------------------
+
+# Second pick candidate kept when it is the last winner
+[[fault]]
+patch = "tests/cases/faults/pick_second_winner.patch"
+fails = "bench:run/test=directed"
+
+# Hold of the second pick candidate read from the wrong bank
+[[fault]]
+patch = "tests/cases/faults/pick_second_hold.patch"
+fails = "bench:run/test=directed"
+
+# Bitmap write of one row taken whenever its group is clocked
+[[fault]]
+patch = "tests/cases/faults/bitmap_stale_write.patch"
+fails = "bench:run/test=review_pick"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

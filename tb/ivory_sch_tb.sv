@@ -223,7 +223,7 @@ module ivory_sch_tb;
   // Watchdog
   // ---------------------------------------------------------------------------
 
-  // The longest run takes about 80 us, and a run that hangs fails here
+  // The longest run takes about 90 us, and a run that hangs fails here
   localparam realtime WATCHDOG_NS = 120_000.0;
 
   initial begin

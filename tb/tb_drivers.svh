@@ -36,11 +36,15 @@
   bit          latency_armed [TENANT_IDS];
   longint      latency_start [TENANT_IDS];
 
-  // Exact grant sizes expected of scripted tenants, in order
+  // Exact grant sizes expected of scripted tenants, in order, and for timed
+  // cases the edge of each grant counted from the first enqueue transfer
   int          expected_grants [TENANT_IDS][$];
+  int          expected_edges  [TENANT_IDS][$];
   bit          grants_scripted [TENANT_IDS];
   int          expected_left   = 0;
   int          fixed_size      [TENANT_IDS];
+  bit          timed_armed     = 1'b0;
+  longint      timed_origin    = 0;
 
   // Surplus-only tenants whose every grant is held to the visit formula
   bit          visit_checked   [TENANT_IDS];
@@ -88,6 +92,7 @@
       latency_start[t] = 0;
       grants_scripted[t] = 1'b0;
       expected_grants[t].delete();
+      expected_edges[t].delete();
       fixed_size[t]      = 0;
       visit_checked[t]   = 1'b0;
       visit_deficit[t]   = 0;
@@ -185,10 +190,15 @@
         fail($sformatf("unexpected grant of %0d bytes to tenant %0d", bytes, tenant));
       end else begin
         int expected = expected_grants[tenant].pop_front();
+        int at       = expected_edges[tenant].pop_front();
         expected_left--;
         if (bytes != expected) begin
           fail($sformatf("grant %0d of tenant %0d carries %0d bytes, expected %0d",
                          grant_number[tenant] + 1, tenant, bytes, expected));
+        end
+        if (at != 0 && core_cycle - timed_origin != longint'(at)) begin
+          fail($sformatf("grant %0d of tenant %0d at edge %0d, expected at edge %0d",
+                         grant_number[tenant] + 1, tenant, core_cycle - timed_origin, at));
         end
       end
     end
@@ -244,6 +254,10 @@
     // A grant never carries bytes enqueued at the same edge
     if (grant_now) account_grant(int'(grant_tenant), int'(grant_bytes));
     if (enq_now)   account_enqueue(int'(enq_tenant), int'(enq_bytes));
+    if (enq_now && timed_armed) begin
+      timed_origin = core_cycle;
+      timed_armed  = 1'b0;
+    end
     if (enq_now)   grants_blocked = 1'b0;
     if (grant_valid && !grant_ready) spacing_armed = 1'b0;
 
@@ -357,9 +371,11 @@
   // Scripted grants
   // ---------------------------------------------------------------------------
 
-  function automatic void expect_grant(input int tenant, input int bytes);
+  // An edge of 0 leaves the time of the grant free
+  function automatic void expect_grant(input int tenant, input int bytes, input int at = 0);
     grants_scripted[tenant] = 1'b1;
     expected_grants[tenant].push_back(bytes);
+    expected_edges[tenant].push_back(at);
     expected_left++;
   endfunction
 
@@ -408,6 +424,9 @@
         end
       end
       expected_left = 0;
-      for (int t = 0; t < TENANT_IDS; t++) expected_grants[t].delete();
+      for (int t = 0; t < TENANT_IDS; t++) begin
+        expected_grants[t].delete();
+        expected_edges[t].delete();
+      end
     end
   endtask

@@ -50,8 +50,8 @@
       case (record[63:60])
         4'h1: tenant_setup(tenant, int'(record[44:40]), int'(record[36:32]),
                            int'(signed'(record[16:0])));
-        4'h2: enq_push(tenant, int'(record[13:0]));
-        4'h3: expect_grant(tenant, int'(record[12:0]));
+        4'h2: enq_push(tenant, int'(record[13:0]), int'(record[39:32]));
+        4'h3: expect_grant(tenant, int'(record[12:0]), int'(record[47:32]));
         4'h4: reg_wr(ADDR_SHIFT, 32'(record[2:0]));
         4'h5: rate_class_write(int'(record[36:32]), int'(record[15:0]), int'(record[31:16]));
         4'h6: reg_wr(ADDR_EPOCH_LEN, 32'(record[15:0]));
@@ -81,6 +81,12 @@
         4'hB: reg_expect(record_address(record), record[31:0],
                          $sformatf("case %0d, register 0x%04h", case_number, record_address(record)));
         4'hC: reg_wr(record_address(record), 32'h0);
+        4'hD: begin
+          enq_wait_empty(4000);
+          ready_percent = 100;
+          core_wait(int'(record[31:0]));
+          timed_armed = 1'b1;
+        end
         4'hE: case_number = int'(record[31:0]);
         4'hF: ended = 1'b1;
         default: begin

@@ -59,6 +59,8 @@
       end
     end
 
+    clear_pass(deficit, credit);
+
     // Every tenant, from each bitmap in turn
     every_tenant(1'b0, deficit, credit);
     rate_class_write(0, PASS_INCREMENT, PASS_CAP);
@@ -208,6 +210,39 @@
     for (int t = 0; t < tenant_count; t++) tenants.push_back(t);
     pass_at_once(tenants, guaranteed, $sformatf("%s pass, all tenants", map), deficit, credit);
     pass_alone(guaranteed, $sformatf("%s pass, tenants alone", map), deficit, credit);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pick clear and a neighbour's write
+  // ---------------------------------------------------------------------------
+
+  localparam int CLEAR_SPACING = 12;
+  localparam int CLEAR_EPOCH   = 16'hFFFF;
+
+  // Each tenant in turn gets a backlog of two grants, and its neighbour in
+  // the group, in the next bank, an enqueue of 0 bytes four edges later. That
+  // write lands in the group's bitmap two edges after the pick clear, while
+  // the tenant's own enqueue is still the last operation of its bank. The
+  // second grant must then wait for the write-back of the first, which the
+  // loop spacing checks. A sweep visit would take the free slots of the bank
+  // in between, so one long epoch is started before the pass.
+  task automatic clear_pass(ref int deficit [int], ref int credit [int]);
+    reg_wr(ADDR_EPOCH_LEN, CLEAR_EPOCH);
+    core_wait(EPOCH_RESET + 2 * tenant_count / BANKS);
+    for (int tenant = 0; tenant < tenant_count; tenant++) begin
+      int bytes;
+      if (credit.exists(tenant) && credit[tenant] > 0) begin
+        bytes = GRANT_MAX + $urandom_range(PASS_BYTES, 1);
+      end else begin
+        if (!deficit.exists(tenant)) deficit[tenant] = 0;
+        bytes = deficit[tenant] + (cfg_weight[tenant] << 5) + $urandom_range(PASS_BYTES / 2, 1);
+      end
+      plan_pass(tenant, bytes, 1'b0, deficit, credit);
+      enq_push(tenant, bytes, 3);
+      enq_push(tenant ^ 1, 0, CLEAR_SPACING - 5);
+    end
+    wait_expected(CLEAR_SPACING * tenant_count + 400, "clear pass");
+    reg_wr(ADDR_EPOCH_LEN, EPOCH_RESET);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import sys
 from pathlib import Path
 
@@ -11,7 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from ivory_model import (  # noqa: E402
-    Drop, Scheduler,
+    BANKS, Drop, GRANT_MAX, GROUP_SIZE, Scheduler, Timeline,
     REG_DROP_COUNT, REG_ENQ_COUNT, REG_EPOCH_LEN, REG_GRANT_BYTES, REG_GRANT_COUNT,
     REG_OVERRUN_COUNT, REG_SAT_COUNT,
 )
@@ -35,6 +36,7 @@ KIND_CREDIT  = 0x9
 KIND_DEFICIT = 0xA
 KIND_COUNT   = 0xB
 KIND_CLEAR   = 0xC
+KIND_TIMED   = 0xD
 KIND_CASE    = 0xE
 KIND_END     = 0xF
 
@@ -54,6 +56,11 @@ COUNTERS = {
 
 # Rate class 0 keeps increment and cap at 0, so its tenants only get surplus
 SURPLUS_CLASS = 0
+
+# Timed cases start from an idle block, and their outcome must not depend on
+# the pick pointers that earlier cases left
+TIMED_SETTLE   = 24
+TIMED_POINTERS = ((0, 0), (TENANTS - 1, TENANTS - 1), (TENANTS // 2 + 7, 37))
 
 # -----------------------------------------------------------------------------
 # Case writer
@@ -143,6 +150,41 @@ class CaseWriter:
         if cycles < needed:
             raise RuntimeError(f"case {self.case_number} runs {cycles} cycles, needs {needed}")
         cycles = (cycles + 15) // 16 * 16
+        self.emit(KIND_RUN, cycles)
+        self.run_cycles += cycles
+
+    # Timed runs
+
+    def setup(self, tenant, weight, credit):
+        entry = self.model.state[tenant]
+        if entry.backlog != 0:
+            raise RuntimeError(f"case {self.case_number} reuses tenant {tenant} with backlog")
+        if (entry.weight, entry.rate_class, entry.credit) == (weight, SURPLUS_CLASS, credit):
+            return
+        self.model.set_weight(tenant, weight)
+        self.model.set_rate_class(tenant, SURPLUS_CLASS)
+        self.model.set_credit(tenant, credit)
+        self.emit(KIND_TENANT, tenant << 48 | weight << 40 | SURPLUS_CLASS << 32 | credit & 0x1FFFF)
+
+    # Enqueues at fixed edges with grant_ready high, and every grant at the
+    # edge that the cycle model of the block gives for it
+    def timed_run(self, enqueues):
+        outcomes = [Timeline(copy.deepcopy(self.model), pointers).run(enqueues)
+                    for pointers in TIMED_POINTERS[1:]]
+        results = Timeline(self.model, TIMED_POINTERS[0]).run(enqueues)
+        if any(outcome != results for outcome in outcomes):
+            raise RuntimeError(f"case {self.case_number} depends on the pick pointers")
+        drops = [timed for timed in results if isinstance(timed.result, Drop)]
+        if drops:
+            raise RuntimeError(f"case {self.case_number} drops a grant in the model: {drops[0]}")
+
+        self.emit(KIND_TIMED, TIMED_SETTLE)
+        for tenant, size, idle in enqueues:
+            self.emit(KIND_ENQ, tenant << 48 | idle << 32 | size)
+            self.enqueues += 1
+        for timed in results:
+            self.emit(KIND_GRANT, timed.result.tenant << 48 | timed.edge << 32 | timed.result.bytes)
+        cycles = (max(timed.edge for timed in results) + 16 + 15) // 16 * 16
         self.emit(KIND_RUN, cycles)
         self.run_cycles += cycles
 
@@ -332,6 +374,88 @@ def backlog_saturation(writer):
     writer.check_count("ENQ_COUNT")
 
 
+def group_tenant(group, index):
+    return group * GROUP_SIZE + index
+
+
+def pick_roles(group, guaranteed):
+    """Tenants of one group for the hold cases: two in the held bank, one above them in the
+    next bank, and a tenant of the held bank that only ever takes an enqueue of 0 bytes."""
+    held = (group if guaranteed else group + 3) % BANKS
+    return {
+        "low":   group_tenant(group, held),
+        "high":  group_tenant(group, held + BANKS),
+        "other": group_tenant(group, 2 * BANKS + (held + 1) % BANKS),
+        "empty": group_tenant(group, 3 * BANKS + held),
+    }
+
+
+def hold_bytes(group, role):
+    return 8 + (7 * group + 5 * role) % 24
+
+
+# A backlog of two grants, the second of hold_bytes
+def two_grants(writer, tenant, group, role):
+    entry = writer.model.state[tenant]
+    if entry.credit > 0:
+        first = GRANT_MAX
+    else:
+        first = entry.deficit + (entry.weight << writer.model.shift)
+    return first + hold_bytes(group, role)
+
+
+def pick_holds(writer):
+    groups = TENANTS // GROUP_SIZE
+    for guaranteed in (True, False):
+        bitmap = "guaranteed" if guaranteed else "surplus"
+        weight, credit = (0, 60000) if guaranteed else (1, 0)
+        for group in range(groups):
+            roles = pick_roles(group, guaranteed)
+            held = roles["low"] % BANKS
+
+            # The low tenant sets the pointer. The high tenant is picked, which
+            # refuses the enqueue of the empty tenant and holds the bank, then the
+            # other tenant. The low tenant stands first in the group while its bank
+            # is held, with the last winner second. The last winner has a second
+            # grant to come, so a second pick in flight shows at the port.
+            writer.case(f"{bitmap} group {group}, first candidate in held bank {held}, "
+                        "second the last winner")
+            for role in ("low", "high", "other"):
+                writer.setup(roles[role], weight, credit)
+            writer.timed_run([
+                (roles["low"],   hold_bytes(group, 0), 19),
+                (roles["high"],  hold_bytes(group, 1), 0),
+                (roles["other"], two_grants(writer, roles["other"], group, 2), 0),
+                (roles["low"],   hold_bytes(group, 3), 3),
+                (roles["empty"], 0, 0),
+            ])
+
+            # The pointer stands in a group with the same held bank. After its
+            # high tenant, this group's low tenant is picked and stands first,
+            # with its high tenant second in the held bank.
+            partner = group ^ (groups // 2)
+            pointer = pick_roles(partner, guaranteed)
+            writer.case(f"{bitmap} group {group}, first candidate the last winner, "
+                        f"second in held bank {held}")
+            for tenant in (pointer["low"], pointer["high"], roles["low"], roles["high"]):
+                writer.setup(tenant, weight, credit)
+            writer.timed_run([
+                (pointer["low"],  hold_bytes(group, 4), 19),
+                (pointer["high"], hold_bytes(group, 5), 0),
+                (roles["low"],    two_grants(writer, roles["low"], group, 6), 0),
+                (roles["high"],   hold_bytes(group, 7), 3),
+                (roles["empty"],  0, 0),
+            ])
+
+
+def timed_holds(writer):
+    writer.case("drop counter cleared ahead of the hold cases")
+    writer.clear("DROP_COUNT")
+    pick_holds(writer)
+    writer.case("no grant dropped in the hold cases")
+    writer.check_count("DROP_COUNT")
+
+
 CASES = (
     credit_cap,
     surplus_weight_31,
@@ -345,6 +469,7 @@ CASES = (
     zero_byte_enqueue,
     weight_0_keeps_backlog,
     backlog_saturation,
+    timed_holds,
 )
 
 # -----------------------------------------------------------------------------
