@@ -537,7 +537,8 @@ class Timeline:
                 picked[cycle] = pick.tenant
                 self.scheduler.in_flight.add(pick.tenant)
                 result = self.scheduler.complete(pick)
-                updates.setdefault(cycle + GRANT_UPDATE, []).append((pick.tenant, True))
+                updates.setdefault(cycle + GRANT_UPDATE, []).append(
+                    (pick.tenant, True, *self.eligible(pick.tenant)))
                 results.append(Timed(cycle + GRANT_PORT, result))
             accepted = False
             if ingress:
@@ -546,17 +547,17 @@ class Timeline:
                     refused = frozenset({tenant % BANKS})
                 else:
                     self.scheduler.enqueue(tenant, size)
-                    updates.setdefault(cycle + ENQUEUE_UPDATE, []).append((tenant, False))
+                    updates.setdefault(cycle + ENQUEUE_UPDATE, []).append(
+                        (tenant, False, *self.eligible(tenant)))
                     accepted = True
 
             self.stages.step(bitmaps, held)
 
-            # Bitmap writes at the next edge. Another operation's write-back
-            # never sets the bits of a tenant in flight, and the pick clear
-            # wins over every write.
+            # Bitmap writes at the next edge, each from its own operation's
+            # word. Another operation's write-back never sets the bits of a
+            # tenant in flight, and the pick clear wins over every write.
             landing = cycle + 1
-            for tenant, own in updates.pop(landing, []):
-                guaranteed, surplus = self.eligible(tenant)
+            for tenant, own, guaranteed, surplus in updates.pop(landing, []):
                 shadowed = any(picked.get(edge) == tenant
                                for edge in range(landing - SHADOW_EDGES, landing))
                 if not own and shadowed:

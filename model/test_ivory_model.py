@@ -407,6 +407,12 @@ class TestTimeline(unittest.TestCase):
         results = Timeline(scheduler).run([(5, 70, 0)])
         self.assertEqual(timed_grants(results), [(11, 5, 32), (17, 5, 32), (23, 5, 6)])
 
+    # The empty enqueue writes a clear bit at edge 4, the next sets it at 5
+    def test_each_write_back_from_its_own_word(self):
+        scheduler = Scheduler(512)
+        results = Timeline(scheduler).run([(5, 0, 0), (5, 20, 0)])
+        self.assertEqual(results, [Timed(12, Grant(5, 20))])
+
     def test_enqueue_refused_by_a_grant_holds_its_bank(self):
         scheduler = Scheduler(512)
         results = Timeline(scheduler).run([(8, 10, 0), (9, 10, 0), (0, 10, 3), (16, 10, 0)])
