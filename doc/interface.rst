@@ -249,15 +249,16 @@ Picks and a bank hold                         The pick order is fixed, cycle by 
                                               the specification, section 4.2. A hold keeps
                                               its bank's tenants from the pick registered
                                               at the end of its cycle and from the next
-                                              one. In a cycle in which a group's first two
-                                              eligible tenants, in index order, are both
-                                              held or the last winner, the group offers no
-                                              tenant, even one in another bank. A tenant can
-                                              therefore be passed over, and a cycle can pass
-                                              without a pick. With ``grant_ready`` high and
-                                              the grant queue empty, the grant of the pick
-                                              registered at edge ``e`` transfers at edge
-                                              ``e`` + 5.
+                                              one. Each group offers one of the two
+                                              candidates that the first pick stage took for
+                                              it, so when both are held or the last winner,
+                                              the group offers none, even if it holds
+                                              another eligible tenant in a bank that is not
+                                              held. A tenant can therefore be passed over,
+                                              and a cycle can pass without a pick. With
+                                              ``grant_ready`` high and the grant queue
+                                              empty, the grant of the pick registered at
+                                              edge ``e`` transfers at edge ``e`` + 5.
 Field write and grant, one tenant             Both take effect in slot order. A surplus grant
                                               uses the new weight, and a guaranteed grant the
                                               new credit, only if the write entered the bank

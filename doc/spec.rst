@@ -178,9 +178,10 @@ follows.
   while in flight.
 
 A pick slot can thus be lost while a hold is high. For example, with tenants
-0, 1 and 2 eligible in the same bitmap, the pointer outside group 0, tenant 0
-just registered as winner and bank 1 held, P2 offers nothing, although tenant 2
-is eligible in a bank that is not held. The reference model follows these
+0, 1 and 2 eligible in the same bitmap and the pointer outside group 0, P1
+registers 0 and 1 for group 0. If tenant 0 is then registered as winner and
+bank 1 is held in the next cycle, P2 offers nothing, although tenant 2 is
+eligible in a bank that is not held. The reference model follows these
 rules cycle by cycle, and the testbench checks the grants of such cases at
 the edge that the model gives.
 
