@@ -141,7 +141,7 @@ test-flow: $(CI_DB)
 	    --chains $(PNR_DIR)/scan_chains.txt
 
 # Each own check fails on its bad input, and the pick meets its stage budget
-test-checks: checks-bad check-floorplan-bad check-pick-timing
+test-checks: checks-bad check-floorplan-bad check-pick-timing check-proofs
 
 # ------------------------------------------------------------------------------
 # Sign-off

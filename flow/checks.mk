@@ -25,16 +25,17 @@ EXPECT_FAIL     = sh scripts/expect_fail.sh
 .PHONY: check-scan-flush check-scan-flush-bad check-scan-flush-damaged
 .PHONY: check-pick-timing check-pick-timing-bad
 .PHONY: check-tied-gates-synth check-tied-gates-final check-tied-gates-bad
+.PHONY: check-proofs check-proofs-bad
 
 # Checks of the finished design
 checks: check-reset-x check-reset-x-synth check-reset-x-final check-slvt \
         check-clock-skew check-clock-layers check-clock-guides check-scan-flush \
-        check-pick-timing check-tied-gates-synth check-tied-gates-final
+        check-pick-timing check-tied-gates-synth check-tied-gates-final check-proofs
 
 # Failure cases that need only the checkout
 checks-bad: check-reset-x-bad check-slvt-bad check-clock-skew-bad \
             check-clock-layers-bad check-scan-flush-bad check-pick-timing-bad \
-            check-tied-gates-bad
+            check-tied-gates-bad check-proofs-bad
 
 # Failure cases on the flow's own databases and netlist
 checks-bad-flow: check-clock-skew-tight check-clock-skew-unbuilt check-clock-skew-names \
@@ -168,3 +169,16 @@ check-tied-gates-final:
 
 check-tied-gates-bad:
 	$(EXPECT_FAIL) 1 'TIED GATES FAIL 2 gates' python3 scripts/tied_gates.py tests/cases/tied_gates_bad.v
+
+# ------------------------------------------------------------------------------
+# Equivalence of the mutants that change no output
+# ------------------------------------------------------------------------------
+
+check-proofs:
+	python3 tests/proofs/run.py --out $(CHECKS_DIR)/proofs
+
+check-proofs-bad:
+	$(EXPECT_FAIL) 1 'PROOF FAIL' python3 tests/proofs/run.py --only counter_gate \
+	  --patch tests/cases/proofs/counter_gate_bad.patch --out $(CHECKS_DIR)/proofs_counter_gate_bad
+	$(EXPECT_FAIL) 1 'PROOF FAIL' python3 tests/proofs/run.py --only init_guard \
+	  --patch tests/cases/proofs/init_guard_bad.patch --out $(CHECKS_DIR)/proofs_init_guard_bad
