@@ -109,6 +109,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/ivory_sch.toml
 SIGNOFF_ARGS   ?=

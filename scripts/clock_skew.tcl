@@ -69,10 +69,21 @@ if {$unbuffered > 0} {
 # Slow corner timing
 # -----------------------------------------------------------------------------
 
+# CLOCK_CORNER times the tree at the typical or fast corner instead, with
+# that corner's derates
+set corner [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "SS"}]
+if {![dict exists {SS slow TT typical FF fast} $corner]} {
+    cannot_run "CLOCK_CORNER=$corner is not one of SS, TT and FF"
+}
+set corner_name [dict get {SS slow TT typical FF fast} $corner]
+
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_SS_nldm_*.lib*]]
+set libraries [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_${corner}_nldm_*.lib*]]
+# The kit also holds a later SIMPLE_RVT view at FF. The flow and sign-off
+# read the release dates below at every corner.
+set libraries [lsearch -all -inline -regexp $libraries {_nldm_(211120|220122|220123)\.lib}]
 if {[llength $libraries] != 15} {
-    cannot_run "found [llength $libraries] of the 15 slow-corner libraries in $lib_dir"
+    cannot_run "found [llength $libraries] of the 15 $corner_name-corner libraries in $lib_dir"
 }
 
 # The kit's libraries put timing groups on some output pins
@@ -85,7 +96,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 set sdc_files [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
-set ::ivory_corner    slow
+set ::ivory_corner    $corner_name
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
     if {[catch {source $sdc} message]} {
@@ -108,7 +119,26 @@ foreach entry [dict get $network nets] {
         set guided 1
     }
 }
-if {$routed} {
+# CLOCK_SPEF gives wires already extracted from this database by the same
+# rules, which are read the same way in place of a new extraction
+set given_spef [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""}]
+if {$given_spef && !$routed} {
+    cannot_run "CLOCK_SPEF is set but the clock nets have no wires"
+}
+if {$given_spef} {
+    if {![file isfile $::env(CLOCK_SPEF)]} {
+        cannot_run "no file $::env(CLOCK_SPEF)"
+    }
+    utl::teeStringBegin
+    read_spef $::env(CLOCK_SPEF)
+    set spef_log [utl::teeStringEnd]
+    set spef_warnings [regexp -all -line {^\[WARNING} $spef_log]
+    if {$spef_warnings > 0} {
+        set first [lindex [regexp -all -inline -line {^\[WARNING.*$} $spef_log] 0]
+        cannot_run "$spef_warnings warnings reading $::env(CLOCK_SPEF), such as: $first"
+    }
+    set parasitics "extracted"
+} elseif {$routed} {
     # The timer sees the extracted wires only once they are read back from
     # a SPEF. Without that it would time the clock with no wires at all.
     define_process_corner -ext_model_index 0 slow
@@ -208,7 +238,7 @@ if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
 }
 
 puts "Database      $::env(CLOCK_DB)"
-puts "Parasitics    $parasitics, slow corner, late derates"
+puts "Parasitics    $parasitics, $corner_name corner, late derates"
 puts [format "Sinks         %d register clock pins, %d macro clock pins" $registers $macro_pins]
 puts [format "Earliest      %7.1f ps  %s" [lindex $earliest 0] [lindex $earliest 1]]
 puts [format "Latest        %7.1f ps  %s" [lindex $latest 0] [lindex $latest 1]]
