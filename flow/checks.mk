@@ -104,7 +104,9 @@ check-clock-layers:
 	CLOCK_DB=$(FINAL_DB) CLOCK_REPORT=$(CHECKS_DIR)/clock_layers.txt $(OPENROAD_CHECK) scripts/clock_layers.tcl
 
 check-clock-layers-bad:
-	$(EXPECT_FAIL) 1 'CLOCK LAYERS FAIL 1 of 2' env CLOCK_DB=tests/cases/clock_layers_bad.def \
+	$(EXPECT_FAIL) 1 'CLOCK LAYERS FAIL 1 of 2' env CLOCK_DB=tests/cases/clock_layers_bad.def CLOCK_PORTS=clk_core \
+	  $(OPENROAD_CHECK) scripts/clock_layers.tcl
+	$(EXPECT_FAIL) 1 'CLOCK LAYERS FAIL 1 of 3' env CLOCK_DB=tests/cases/clock_layers_reg_bad.def \
 	  $(OPENROAD_CHECK) scripts/clock_layers.tcl
 
 check-clock-layers-unrouted:

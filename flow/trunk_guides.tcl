@@ -33,7 +33,7 @@ if {$cell_size == 0} {
 
 set lifted_nets 0
 set lifted_length 0
-foreach entry [dict get [clock_network clk_core] nets] {
+foreach entry [clock_network_nets] {
     lassign $entry net trunk
     if {!$trunk} {
         continue
@@ -131,7 +131,7 @@ puts [format "trunk guides: %d nets lifted, %.1f um of runs moved to %s and %s" 
 
 # Check of the result
 set low_nets {}
-foreach entry [dict get [clock_network clk_core] nets] {
+foreach entry [clock_network_nets] {
     lassign $entry net trunk
     if {!$trunk} {
         continue

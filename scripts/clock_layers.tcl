@@ -83,8 +83,17 @@ if {![info exists ::env(CLOCK_DB)] || ![file isfile $::env(CLOCK_DB)]} {
 if {[catch {load_design $::env(CLOCK_DB)} message]} {
     cannot_run $message
 }
-if {[catch {clock_network clk_core} network]} {
-    cannot_run $network
+# Both clocks' trunks follow the rule. A failure case may name one port.
+set clock_ports {clk_core clk_reg}
+if {[info exists ::env(CLOCK_PORTS)] && $::env(CLOCK_PORTS) ne ""} {
+    set clock_ports $::env(CLOCK_PORTS)
+}
+set network [dict create nets {}]
+foreach port $clock_ports {
+    if {[catch {clock_network $port} port_network]} {
+        cannot_run $port_network
+    }
+    dict lappend network nets {*}[dict get $port_network nets]
 }
 
 set block [ord::get_db_block]
@@ -260,7 +269,7 @@ if {$guide_mode} {
     set results [guide_results $network]
 }
 if {[llength $results] == 0 && [llength $unrouted] == 0} {
-    cannot_run "clk_core has no trunk net"
+    cannot_run "[join $clock_ports { and }] have no trunk net"
 }
 if {[llength $unrouted] > 0} {
     cannot_run "[llength $unrouted] trunk nets have no routing, such as [lrange $unrouted 0 4]"
@@ -277,7 +286,7 @@ foreach layer $routing_layers {
 append header [format " %8s %8s  %s" Stack Excess Verdict]
 
 set title [expr {$guide_mode ? "Clock trunk guide runs" : "Clock trunk wire length"}]
-set lines [list "$title in um by layer, clk_core" "" $header]
+set lines [list "$title in um by layer, [join $clock_ports { and }]" "" $header]
 set failed {}
 foreach result $results {
     lassign $result name repeaters pins lengths stack excess
@@ -294,11 +303,11 @@ foreach result $results {
     }
 }
 if {$guide_mode} {
-    lappend lines "" "Level counts buffers and inverters from the clk_core port. A guide run is its length\
+    lappend lines "" "Level counts buffers and inverters from the clock port. A guide run is its length\
         beyond one routing cell. Stack counts guides below [lindex $trunk_layers 0] that are one routing\
         cell holding a pin of the net, Excess all other guides off [join $trunk_layers { and }]."
 } else {
-    lappend lines "" "Level counts buffers and inverters from the clk_core port. Stack is wire below\
+    lappend lines "" "Level counts buffers and inverters from the clock port. Stack is wire below\
         [lindex $trunk_layers 0] within $stack_reach_um um of a pin of the net, Excess is all other wire off\
         [join $trunk_layers { and }]."
 }

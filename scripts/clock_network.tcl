@@ -113,3 +113,15 @@ proc clock_network {port} {
 
     return [dict create nets $nets sinks $sinks strays $strays dummies $dummies]
 }
+
+# Trunk nets of both clocks: {net trunk repeaters} entries of clk_core, then
+# clk_reg, each level counted from its own port
+set trunk_clock_ports {clk_core clk_reg}
+
+proc clock_network_nets {} {
+    set nets {}
+    foreach port $::trunk_clock_ports {
+        lappend nets {*}[dict get [clock_network $port] nets]
+    }
+    return $nets
+}
