@@ -434,16 +434,50 @@ proc route_pass {pass} {
 
     global_route -end_incremental -congestion_report_file $::report_dir/5_3_eco.congestion_$pass.rpt
     uplevel #0 source flow/trunk_guides.tcl
-    detailed_route \
-        -output_drc $::report_dir/5_3_eco.drc_$pass.rpt \
-        -drc_report_iter_step 5 \
-        -droute_end_iter 20 \
-        -verbose 1
+    route_incremental $pass
 
     puts "eco pass $pass: [detailed_route_num_drvs] routing violations"
     if {![design_is_routed]} {
         write_db $::pnr_dir/5_3_eco.failed.odb
         error "incremental route left nets unrouted"
+    }
+}
+
+# The incremental route can stop on a pin that has no access point left
+# (DRT-1231), on a net that the pass did not touch, as in the clean run at
+# commit 607b1fd. The nets of that pin's cell lose their wires too, and the
+# route runs again.
+proc route_incremental {pass} {
+    set log $::report_dir/5_3_eco.route_$pass.log
+    for {set try 1} {1} {incr try} {
+        set route [list detailed_route \
+            -output_drc $::report_dir/5_3_eco.drc_$pass.rpt \
+            -drc_report_iter_step 5 \
+            -droute_end_iter 20 \
+            -verbose 1]
+        set failed [catch {tee -file $log $route} message]
+        if {!$failed} {
+            return
+        }
+        set file [open $log]
+        set text [read $file]
+        close $file
+        if {$try >= 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name term]} {
+            error $message
+        }
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "$message: no instance $inst_name"
+        }
+        set cleared 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "eco pass $pass: $inst_name/$term has no access point, $cleared nets of its cell lose their wires"
     }
 }
 
