@@ -7,9 +7,10 @@
 # routed (79 of 247 trunk nets of run G's routed stage). The trunk nets are
 # therefore routed alone first, with M2 to M5 blocked everywhere except in a
 # window around each trunk pin, so that only the via stacks at the pins can
-# use those layers. Windows are kept apart, since joined windows let the
-# router run low between two pins (28 of 247 nets still failed with the
-# windows of one net apart but those of different nets joined). The signal nets
+# use those layers. Windows of two pins of one net are kept apart, since
+# joined windows let the router run low between the pins. Windows of
+# different nets may join: kept apart as well, they left the stacks too
+# little room (over 1,000 violations after four passes on the trunks alone). The signal nets
 # wait without guides, and the blockages are taken out before they route.
 
 source scripts/clock_network.tcl
@@ -32,60 +33,54 @@ proc trunk_box_gap {a b} {
     return [expr {max(max($bx0 - $ax1, $ax0 - $bx1), max($by0 - $ay1, $ay0 - $by1))}]
 }
 
-# Window around each pin of the nets. Each side that faces another trunk pin,
-# of any net, is narrowed to keep a blocked gap between the two windows, down
-# to the pin's own edge, so that the via stack lands on the far side of the
-# pin and no net can run low from one window into another.
+# Window around each pin of the nets. Each side that faces another pin of
+# the same net is narrowed to keep a gap between the two windows, down to the
+# pin's own edge, so that the via stack lands on the far side of the pin.
 proc trunk_windows {nets} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set reach [expr {round($::trunk_window_um * $dbu)}]
     set gap   [expr {round($::trunk_window_gap_um * $dbu)}]
-    set pins {}
+    set windows {}
     foreach net $nets {
+        set pins {}
         foreach term [concat [$net getITerms] [$net getBTerms]] {
             set box [$term getBBox]
             lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-    }
-    set pins [lsort -integer -index 0 $pins]
-    set windows {}
-    set count [llength $pins]
-    for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $pins $i] x0 y0 x1 y1
-        set left   $reach
-        set bottom $reach
-        set right  $reach
-        set top    $reach
-        for {set j 0} {$j < $count} {incr j} {
-            if {$j == $i} {
-                continue
-            }
-            lassign [lindex $pins $j] ox0 oy0 ox1 oy1
-            if {$ox0 > $x1 + 2 * $reach + $gap} {
-                break
-            }
-            set x_gap [expr {max($ox0 - $x1, $x0 - $ox1)}]
-            set y_gap [expr {max($oy0 - $y1, $y0 - $oy1)}]
-            if {max($x_gap, $y_gap) - $gap >= 2 * $reach} {
-                continue
-            }
-            set limit [expr {max(0, (max($x_gap, $y_gap) - $gap) / 2)}]
-            if {$x_gap >= $y_gap} {
-                if {$ox0 >= $x1} {
-                    set right [expr {min($right, $limit)}]
-                } else {
-                    set left [expr {min($left, $limit)}]
+        foreach pin $pins {
+            lassign $pin x0 y0 x1 y1
+            set left   $reach
+            set bottom $reach
+            set right  $reach
+            set top    $reach
+            foreach other $pins {
+                if {$other eq $pin} {
+                    continue
                 }
-            } else {
-                if {$oy0 >= $y1} {
-                    set top [expr {min($top, $limit)}]
+                lassign $other ox0 oy0 ox1 oy1
+                set x_gap [expr {max($ox0 - $x1, $x0 - $ox1)}]
+                set y_gap [expr {max($oy0 - $y1, $y0 - $oy1)}]
+                if {max($x_gap, $y_gap) - $gap >= 2 * $reach} {
+                    continue
+                }
+                set limit [expr {max(0, (max($x_gap, $y_gap) - $gap) / 2)}]
+                if {$x_gap >= $y_gap} {
+                    if {$ox0 >= $x1} {
+                        set right [expr {min($right, $limit)}]
+                    } else {
+                        set left [expr {min($left, $limit)}]
+                    }
                 } else {
-                    set bottom [expr {min($bottom, $limit)}]
+                    if {$oy0 >= $y1} {
+                        set top [expr {min($top, $limit)}]
+                    } else {
+                        set bottom [expr {min($bottom, $limit)}]
+                    }
                 }
             }
+            lappend windows [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] \
+                [expr {$x1 + $right}] [expr {$y1 + $top}]]
         }
-        lappend windows [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] \
-            [expr {$x1 + $right}] [expr {$y1 + $top}]]
     }
     return $windows
 }
