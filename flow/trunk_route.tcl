@@ -10,8 +10,9 @@
 # use those layers. Windows of two pins of one net are kept apart, since
 # joined windows let the router run low between the pins. Windows of
 # different nets may join: kept apart as well, they left the stacks too
-# little room (over 1,000 violations after four passes on the trunks alone). The signal nets
-# wait without guides, and the blockages are taken out before they route.
+# little room (over 1,000 violations after four passes on the trunks
+# alone). The signal nets wait without guides, and the blockages are taken
+# out before they route.
 
 source scripts/clock_network.tcl
 

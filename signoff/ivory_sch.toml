@@ -165,25 +165,3 @@ corner   = "TT"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# Abstract, timing models and clock summary as make views writes them, each
-# committed copy refreshed by make views-update
-[[rebuilt]]
-committed = "views/ivory_sch.lef"
-built     = "build/views/ivory_sch.lef"
-
-[[rebuilt]]
-committed = "views/ivory_sch_SS.lib"
-built     = "build/views/ivory_sch_SS.lib"
-
-[[rebuilt]]
-committed = "views/ivory_sch_FF.lib"
-built     = "build/views/ivory_sch_FF.lib"
-
-[[rebuilt]]
-committed = "views/clock_summary.txt"
-built     = "build/views/clock_summary.txt"
