@@ -5,7 +5,9 @@ Ivory-SCH Design Review
 The implementation plan was reviewed before design work, from the requirements
 and the plan alone, by working concrete cases through it. Findings O1 to O5
 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to
-B5 budgets. Findings R1 to R4 came from a second review of the revised plan.
+B5 budgets. Findings R1 to R4 came from a second review of the revised plan,
+and T1 to T5 from a review of the trunk route that the detailed-route stage
+gained later (runs/trunk_route.rst).
 Section numbers refer to the specification.
 
 1. Findings
@@ -197,6 +199,54 @@ Results are recorded with the runs.
      - ``scripts/check_floorplan.py`` (pair gap, a tap in every row segment),
        tap rule of ``signoff run --early``
      - ``r4_pair_gap``
+
+   * - T1
+     - One window set serves every trunk net, and windows are kept apart only
+       between pins of one net, so a net runs low through another net's
+       window: all 33 low segments of trial 3 lie in or across such windows.
+     - high
+     - None yet. Windows kept apart between all nets left the stacks no room
+       (1,054 violations). Routing the trunks in rounds, with the windows of
+       one round open at a time, is the next step.
+     - ``scripts/clock_layers.tcl`` on the routed wires (signoff/pending)
+     - none, since the report fails on the clean design too
+   * - T2
+     - A window narrowed to 0.10 um between two pins 0.3 um apart under a
+       pair of M5 straps leaves no room for the M5 landing of a stack
+       (``clknet_0_g_bank[3].u_bank/b1_clk``, trial 3).
+     - medium
+     - Only the side of a window that faces the other pin is narrowed, and the
+       far side keeps 0.35 um (trial 4: 9 violations against 19).
+     - trunk route's violation count in the routed-stage log
+     - none, since the count is a log figure and not a check
+   * - T3
+     - The signal route and the repair stage's incremental routes take every
+       net in a worker's box, so they can move trunk wires again: between the
+       routed and repaired stages of run G, 7 untouched trunk nets gained wire
+       on M2 to M5.
+     - high
+     - None yet. The clock-layer report runs on the final database, which
+       holds the result of every route.
+     - ``scripts/clock_layers.tcl`` on the final database
+     - none, since the report fails on the clean design too
+   * - T4
+     - Blocking M2 to M5 in the repair stage, over a routed design, puts the
+       blockages on the signal wires already there (754,345 violations in the
+       first pass).
+     - high
+     - The repair stage routes its trunk nets with the other nets, as before,
+       and does not call the trunk route.
+     - the repair stage of every full run
+     - none, since the fix is the absence of the step
+   * - T5
+     - The ``clk_reg`` trunk follows the same rule (section 14), but the guide
+       lift, the trunk route and the clock-layer report walked ``clk_core``
+       only: 3 of 6 ``clk_reg`` trunk nets of run G fail.
+     - high
+     - Every trunk step and the report walk both clocks.
+     - ``scripts/clock_layers.tcl``, failure case
+       ``tests/cases/clock_layers_reg_bad.def``
+     - none, since the report fails on the clean design too
 
 The testbench runs named above are selected with ``+test=NAME``.
 
