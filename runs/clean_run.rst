@@ -1,0 +1,50 @@
+======================================
+Clean runs of make signoff, one commit
+======================================
+
+1. Purpose
+==========
+
+The figures of run G (runs/repair_repeat.rst) came from a repair stage rerun
+on a routed stage of an older commit. Each run below is ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone of one commit with an
+empty build folder.
+
+2. Run H, commit 607b1fd
+========================
+
+Commit 607b1fd added constant propagation across units to synthesis and
+removed the repair stage's replacement of tied gates. The stages up to the
+detailed route passed. The first incremental route of the repair stage
+stopped after 109 minutes on a pin of a cell that the pass had not touched::
+
+    [ERROR DRT-1231] Pin g_bank\[6\].u_bank/b1_op\[0\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 468 DRT-1231
+
+The stage figures up to that point are given in the following table (slow
+corner, hold at the fast corner, extracted wires at the routed stage).
+
+==============  ==========  ==========  ==========  ===========  ======
+Stage           WNS (ps)    TNS (ps)    Hold (ps)   Utilization  Cells
+==============  ==========  ==========  ==========  ===========  ======
+floorplan       +23.7       0.0         -8.3        51.78%       68,214
+placed          -2.7        -3.6        +0.2        57.88%       74,103
+clock tree      -12.0       -39.4       -0.9        59.69%       76,901
+global route    -11.9       -24.4       +1.3        61.16%       79,673
+detailed route  -41.2       -690.7      -3.0        61.16%       79,673
+==============  ==========  ==========  ==========  ===========  ======
+
+Global routing ended without overflow and the detailed route without
+violations. The routed stage reads worse than that of run G (-23.6 ps,
+-344.9 ps), and the repair stage's clock balance on it places 74 delay
+buffers against 39.
+
+Fix: the repair stage's incremental route is now caught on DRT-1231. The
+nets of the named pin's cell lose their wires and the route runs again, up
+to five times (``route_incremental`` in ``flow/eco.tcl``).
+
+3. Run J, commit 4631521
+========================
+
+Commit 4631521 holds the fix above, the trunk route of runs/trunk_route.rst
+for both clocks, the layout picture and the hand-off views.
