@@ -165,5 +165,7 @@ views-check-bad: $(VIEWS_DIR)/ivory_sch_SS.lib $(VIEWS_CHECK)/ports_SS.tsv tests
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Sign-off holds the committed views equal to rebuilt ones, so it needs them
+# The views are built with every sign-off run, and the timing models are
+# checked against the block with the project's own checks
 signoff: views
+signoff-checks: views-check views-check-bad
