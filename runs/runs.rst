@@ -46,4 +46,11 @@ repair repeat E       repair stage    +1.1          0.0         +7.7       0    
 repair repeat F       repair stage    +1.7          0.0         +7.7       0         0      9,584            repair_repeat.rst
 repair repeat G       repair stage    +3.7          0.0         +7.7       0         0      9,591            repair_repeat.rst
 repeat G, sign-off    GDS             +3.7          0.0         +7.7       0         0      9,591            repair_repeat.rst
+clean run H           placed          -2.7          -3.6        +0.2       n/a       n/a    8,852            clean_run.rst
+clean run H           clock tree      -12.0         -39.4       -0.9       n/a       n/a    9,201            clean_run.rst
+clean run H           global route    -11.9         -24.4       +1.3       0         n/a    9,485            clean_run.rst
+clean run H           detailed route  -41.2         -690.7      -3.0       0         0      9,485            clean_run.rst
+clean run H           repair stage    stopped       n/a         n/a        0         n/a    n/a              clean_run.rst
+repair H, retry       repair stage    n/a           n/a         n/a        0         527    n/a              clean_run.rst
+trunk route trials    trunks alone    n/a           n/a         n/a        0         0-19   n/a              trunk_route.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

@@ -10,35 +10,40 @@ surplus bandwidth is shared by weighted round robin on deficit. The block is clo
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the review
 table is doc/design_review.rst and the integration notes are doc/integration.rst.
 
-![Routed layout after the repair stage, run G](runs/repair_repeat_route.png)
+![Final layout of run G: cells by unit, SRAM macros, regions and clock trunk](runs/layout_run_g.png)
 
-The picture shows the routed design of run G of runs/repair_repeat.rst:
-eight SRAM macros in pairs flush with the north and south edges of the outer
-regions, the ingress and the grant queue in strips of their own at the west and
-east edges, bank logic in the channels and in front of the pin edges, and the
-bitmaps and pick trees in the centre.
+The picture, drawn by flow/layout_image.py from the final database of run G
+(runs/repair_repeat.rst), shows the placed cells coloured by unit, the eight
+SRAM macros in pairs flush with the north and south edges of the outer
+regions, the region outlines, and the clock trunk wires on M6 and M7. The
+ingress and the grant queue sit in strips of their own at the west and east
+edges, bank logic in the channels and in front of the pin edges, and the
+bitmaps, pick trees and replenish in the centre. The routed view and the
+congestion map of the same run are runs/repair_repeat_route.png and
+runs/full_pass_2_congestion.png.
 
 ## Status
 
-The block is signed off: `signoff run -j 8 --record` gave SIGNOFF PASS
-(29 groups passed; frozen, antenna, rebuilt, levels and record not
-applicable) on run G of runs/repair_repeat.rst. That run repeats the repair
-stage on the routed stage of the second full pass (runs/full_pass_2.rst)
-with the clock nets kept on M6 and M7, a buffer at every output port,
-constant gates replaced by tie cells, loads over the transition limit
-buffered on extracted wires, three repair passes and a clock balance that
-keeps the insertion goal. The project's own checks all pass but one: the
-clock-layer report on the routed wires, where 116 of 286 trunk nets keep
-short runs below M6 (signoff/pending). The RTL is frozen at commit 842c881
-(section RTL freeze below).
+The design at this commit is not signed off. The last SIGNOFF PASS is run G
+of runs/repair_repeat.rst (29 groups passed), a repair stage rerun on the
+routed stage of the second full pass, and its figures are given below. A
+clean `make signoff` of commit 607b1fd (run H of runs/clean_run.rst), the
+first with constants propagated across units in synthesis, stopped in the
+repair stage on a pin without access point (DRT-1231). Later commits route
+the clock trunks of both clocks first through pin windows
+(runs/trunk_route.rst) and check pin access after each legalization of the
+repair stage. The design as built at this commit has had no full run.
 
-The figures below come from run G of runs/repair_repeat.rst: stages up to
-detailed routing built at commit 253d821 (the second full pass,
-runs/full_pass_2.rst), the repair stage, the finishing stage and the GDS at
-commit ab7adda, and `signoff run -j 8 --record` and the project's checks at
-6db16a4, which changes only the pending list and a record, unless another run
-record is named. Later commits change documents, records, the pending list
-and one comment of the repair stage (east for west) only.
+Open: the clock-layer rule (119 of 292 trunk nets of run G fail once the
+`clk_reg` trunk is counted), a clean run of one commit, the cell count (66%
+over the first estimate at 512 tenants), and the items of Known weaknesses.
+The RTL is frozen at commit 842c881 (section RTL freeze below).
+
+The figures below come from run G: stages up to detailed routing built at
+commit 253d821 (the second full pass, runs/full_pass_2.rst), the repair
+stage, the finishing stage and the GDS at commit ab7adda, and `signoff run
+-j 8 --record` and the project's checks at 6db16a4, unless another run is
+named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,6 +52,7 @@ and one comment of the repair stage (east for west) only.
 | Bench runs | all pass | 15 of 15 items | sign-off bench |
 | Coverage of lines and branches | 90% | 98.0% of lines, 97.0% of branches | sign-off coverage |
 | Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | sign-off mutants |
+| Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2`, tests/proofs/run.py |
 | Review fixes removed one at a time | each caught | 19 of 19 faults | sign-off faults, doc/design_review.rst |
 | Setup, func, SS / TT / FF | 0 ps | +3.7 / +221.4 / +289.5 ps | sign-off slack |
 | Hold, func, SS / TT / FF | 0 ps | +26.3 / +18.0 / +7.7 ps | sign-off slack |
@@ -57,7 +63,7 @@ and one comment of the repair stage (east for west) only.
 | Clock transition, port skew | as limited | pass | sign-off clocks |
 | Clock skew at every sink, SRAM pins included | 80 ps | 66.2 ps | scripts/clock_skew.tcl, extracted |
 | Clock insertion at every sink | 350 ps | 343.2 ps | scripts/clock_skew.tcl, extracted |
-| Clock trunks on M6 and M7, routed | no length below M6 | 116 of 286 trunk nets leave M6 and M7 | scripts/clock_layers.tcl |
+| Clock trunks on M6 and M7, routed | no length below M6 | 116 of 286 `clk_core` trunk nets leave M6 and M7; 119 of 292 with `clk_reg` | scripts/clock_layers.tcl |
 | Clock trunks on M6 and M7, route guides | no run below M6 | 247 of 247 pass | scripts/clock_layers.tcl, guides |
 | Static IR drop, VDD / VSS | 2% | 1.196% / 0.994% | sign-off ir |
 | SLVT share | at most 35% | 25.5% of instances | scripts/slvt_share.py |
@@ -76,19 +82,17 @@ and one comment of the repair stage (east for west) only.
 | Power at the workload | n/a | 57.45 mW | sign-off power |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | runs/repair_repeat.rst |
 
-What is closed: the specification, the interface, the review table with a
-fault for every high and medium finding (19 of 19 caught), the reference
-model, the full RTL, the bench, coverage and mutants, constraints for both
-modes, synthesis, the floorplan, placement, the clock trunk and tree,
-routing without violation, the GDS, and every group of `signoff run`:
-setup and hold in both modes at all three corners, data transition, port
-buffers, DRC, LVS, IR drop and the rest. Of the project's checks, clock skew
-and insertion, SLVT share, the scan flush, the four-state reset check on
-every netlist, the trunk guides, the pick timing and the floorplan pass.
-What is open: the clock-layer report on the routed wires (116 of 286 trunk
-nets with 0.1 to 5.8 um below M6 beyond the via stack allowance, see Known
-weaknesses), and the cell count, 66% over the plan at 512 tenants, mainly in
-the banks and the rate-class read ports (runs/synth_tenants.rst).
+In run G, closed were the specification, the interface, the review table
+with a fault for every high and medium finding (19 of 19 caught), the
+reference model, the RTL, the bench, coverage and mutants, constraints for
+both modes, synthesis, the floorplan, placement, the clock trunk and tree,
+routing without violation, the GDS, and every group of `signoff run`. Of the
+project's checks, clock skew and insertion, SLVT share, the scan flush, the
+four-state reset check on every netlist, the trunk guides, the pick timing
+and the floorplan passed there. Since run G, synthesis leaves no gate whose
+inputs are all tied (check on the synthesized and final netlists), the
+silent mutants of the second draw are proved equivalent in `make test`, and
+`make views` builds the hand-off views.
 
 ## RTL freeze
 
@@ -109,44 +113,50 @@ floorplan stage derives it:
 
 ## Known weaknesses
 
-- Clock trunk layers on the routed wires fail the specification's rule on 116 of 286 trunk
-  nets (1.1 um at the median, 5.8 um at most). The detailed router lands via stacks with short
-  jogs and routes the nets of 1 to 6 um between a clock gate or delay buffer and the buffers
-  that it drives on M2 to M4 alone, off the lifted guides, which pass. The repair stage's 39
-  delay buffers add such nets. One try, outside the flow: the wires of the 116 nets were taken
-  out of the repaired design and routed again alone with the routing range M6 to M7, and the
-  detailed router stopped with DRT-0255 (no path), most likely because that range leaves it
-  no layer below M6 to reach the cell pins.
-- A second mutant draw (`--seed 2`) caught 27 of 30 and 18 of 20 on the RTL before the freeze.
-  Two pick-tree survivors show only while a bank hold is raised as a group's second candidate is
-  used, where the specification does not fix the pick order. A bitmap survivor needs another
-  bank's write in the same group of 32 tenants within three cycles of a pick clear. A clock-gate
-  survivor and an init-sweep survivor are probably equivalent, and their proofs did not finish.
+- Clock trunk layers fail the specification's rule. In run G, 116 of 286 `clk_core` trunk
+  nets kept wire below M6 beyond the via stack allowance (1.1 um at the median, 5.8 um at most),
+  and 3 of 6 `clk_reg` trunk nets, which the report left out until the review of the trunk
+  route (doc/design_review.rst, T5). The detailed router leaves the lifted guides for short
+  runs on M2 and M3 even with no other net routed (79 of 247 trunk nets). Three attempts:
+  lifted guides (the flow since the second full pass); the failing nets routed again with the
+  routing range M6 to M7, which stops with DRT-0255; and the trunks routed first, alone, with
+  M2 to M5 blocked outside a window at each pin, which leaves 37 of 245 failing on the trunks
+  alone, where windows of different nets touch (runs/trunk_route.rst). The signal route and
+  the repair stage can move trunk wires again (T3), and the repair stage routes its own delay
+  buffers' trunk nets on all layers (T4).
+- No full `make signoff` of one commit has passed since the routed stage of run G was built.
+  Run H (commit 607b1fd) stopped in the repair stage on DRT-1231. In a repeat of that stage,
+  taking the cell's nets out and routing again left 527 violations, so the repair stage now
+  checks pin access after each legalization instead; that check has run only in a trial
+  (runs/clean_run.rst).
+- The routed stage of the netlist with constants propagated reads -41.2 ps of setup before
+  the repair stage, against -23.6 ps in run G, and the clock balance places 74 delay buffers
+  against 39.
+- A bank hold can cost a pick slot while eight or more tenants are eligible (specification,
+  section 12.2), so the grant rate of 1.0 is measured on the workload, not guaranteed in
+  every cycle.
+- The second mutant draw (`--seed 2`) now catches 29 of 30 and 20 of 20. The survivor, the
+  clock gate of counter 4 with its test pin inverted, changes no output, which
+  tests/proofs/run.py proves; it also proves the bank init-guard mutant, which the sign-off's
+  own proof decides only on some runs.
 - The faults run is not part of `make test`. It runs in `make signoff`, where the B3 fault
   reruns the global-route stage, the L5 fault the repair stage (about 40 minutes on four
   threads) and the R4 fault the floorplan stages.
 - Sign-off's DRC ran on 47 of the die's 231 windows, as the tool draws them. The other windows
   have not been checked.
 - The repair stage sees the nets that it changes without wires, and `repair_design` judges a
-  repair with its own wire estimate. Its first pass reported at least +10 ps of setup slack,
-  which extraction read as -26.7 to -32.0 ps, and it passed over detoured nets at up to 187 ps
-  of transition. It therefore runs three passes and buffers, by its own rule, the loads that
-  the timer reads over the limit on extracted wires (runs/repair_repeat.rst).
-- At 512 tenants synthesis keeps 14 gates whose inputs are all tied, since the top bit of
-  every tenant number is 0. The repair stage replaces them with tie cells; the RTL still
-  carries the 10-bit tenant numbers of 1,024 tenants.
+  repair with its own wire estimate. It therefore runs three passes and buffers, by its own
+  rule, the loads that the timer reads over the limit on extracted wires
+  (runs/repair_repeat.rst).
+- The RTL carries the 10-bit tenant numbers of 1,024 tenants. At 512 tenants the top bit is
+  0, and synthesis now propagates that constant across the units (62 gates with tied inputs
+  alone before); `scripts/tied_gates.py` checks the synthesized and final netlists.
+- The hand-off views in views/ were built from run G's final database and the integration
+  notes give run G's figures. `make signoff` builds the views and checks the timing models,
+  but the committed copies are not held equal to the rebuilt ones until they are refreshed
+  from a signed-off build.
 - The repair stage's clock balance leaves the west tap and the west register tree root
-  undelayed, since the west SRAM clock pins below them are near the insertion goal, and the
-  earliest 223 sinks (277 to 290 ps) are on the west side.
-- The figures of the signed-off design come from a repair stage rerun on a routed stage built
-  at an earlier commit (253d821). The inputs of the stages before the repair stage have the
-  same content at both commits, since `make` rebuilt none of them from their content stamps,
-  but a full `make signoff` from one commit has not been run since.
-- Up to the first full pass the skew script extracted the clock without reading the result
-  back and timed a clock with no wires. Its earlier figures (57.6 ps of skew, 252.4 ps of
-  insertion) were wrong, and the first full pass record says so. On the routed stage, whose
-  nets are still named after instances, it read 125.1 ps; it now stops on any warning of the
-  SPEF reader.
+  undelayed, since the west SRAM clock pins below them are near the insertion goal.
 
 ## Test command
 
@@ -155,8 +165,9 @@ floorplan stage derives it:
 `make test` runs the reference model's tests, `signoff run signoff/ivory_sch.toml --only
 lock,design,bench,coverage,mutants`, synthesis and the flow through placement, `signoff run
 --early` on the placed database, every floorplan check on the legalized placement (taps in
-every row segment included), the pick-stage timing check and the failure cases of the
-project's own checks. Under `-j4` the bench runs on six cores beside the flow on eight.
+every row segment included), the pick-stage timing check, the equivalence proofs of the two
+silent mutants and the failure cases of the project's own checks. Under `-j4` the bench runs on
+six cores beside the flow on eight.
 CI calls it through `.ci/run`.
 
     make signoff
@@ -166,9 +177,17 @@ stage on extracted wires, filler, the final netlists and the GDS, then runs `sig
 signoff/ivory_sch.toml` (every group, faults included) and the project's own checks of the
 finished design with their failure cases: scan flush, the four-state reset check on the RTL and
 both netlists, SLVT share, clock skew and insertion at every sink, the clock-layer report on
-the routed wires and on the route guides, the pick-stage timing check and the floorplan check.
-It takes about four hours on eight threads, and `make signoff
-SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+the routed wires and on the route guides (both clocks), the pick-stage timing check, the
+tied-gate check on both netlists, the equivalence proofs, the floorplan check, and the hand-off
+views with the check of their timing models. It takes about four hours on eight threads, and
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+
+    make views
+
+`make views` writes the hand-off views of the finished block into build/views/: the GDS, the
+final netlist with and without physical-only cells, SPEF at SS, TT and FF, the SDC of each mode,
+the abstract LEF, timing models at the derated SS and FF corners, and the clock reports. The
+integration notes describe each view.
 
 ## Tools
 
@@ -179,8 +198,8 @@ The project needs the installed tools below. Nothing is copied from them into th
 | `signoff` | sign-off of the block; only SIGNOFF PASS counts as signed off |
 | OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7) | synthesis |
 | OpenROAD | the project's own floorplan, power grid, scan, placement, clock, routing, repair and finishing stages, and wire extraction |
-| Yosys with read_slang | synthesis front end, and the pick-stage timing check |
-| OpenSTA (`sta`) | the pick-stage timing check |
+| Yosys with read_slang | synthesis front end, the pick-stage timing check, the tied-gate check and the equivalence proofs |
+| OpenSTA (`sta`) | the pick-stage timing check and the timing-model check |
 | Verilator, Icarus Verilog | bench, four-state reset check, scan flush |
 | KLayout | layout pictures and the GDS |
 | Python 3 | model, case generator, project checks |
@@ -193,10 +212,11 @@ The project needs the installed tools below. Nothing is copied from them into th
 | sim/ | behavioural models of the SRAM macro and of two kit cells, for simulation only |
 | tb/ | self-checking top-level testbench |
 | model/ | Python transaction-level model and its tests |
-| tests/ | generator of the directed cases, and the cases and bad inputs in tests/cases/ |
+| tests/ | generator of the directed cases, equivalence proofs of two mutants, and the cases and bad inputs in tests/cases/ |
 | constraints/ | SDC per mode and the derate script |
 | flow/ | synthesis settings and the project's own OpenROAD stages |
 | scripts/ | project checks beside the sign-off command |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | runs/ | run table and run records |
+| views/ | abstract LEF, timing models and clock summary of the block, written by `make views` |
 | doc/ | specification, interface, review table, integration notes |
