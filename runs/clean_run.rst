@@ -39,12 +39,23 @@ violations. The routed stage reads worse than that of run G (-23.6 ps,
 -344.9 ps), and the repair stage's clock balance on it places 74 delay
 buffers against 39.
 
-Fix: the repair stage's incremental route is now caught on DRT-1231. The
-nets of the named pin's cell lose their wires and the route runs again, up
-to five times (``route_incremental`` in ``flow/eco.tcl``).
+First fix (commit e1f2aae): the incremental route was caught on DRT-1231,
+the nets of the named pin's cell lost their wires, and the route ran again.
+A repeat of the repair stage on the routed stage of run H, on six threads
+(run H2), met the same pin in its first pass. The second route then stalled
+at 527 violations (203 shorts, 165 end-of-line keep-outs, 92 spacing, spread
+over the die) from its fifth pass to its twentieth, and the second repair
+pass left them as they were. That run was stopped.
+
+Second fix (commit 5f2a634): after each legalization the repair stage
+computes pin access, and every cell with a connected pin without access
+point is legalized again with a site of padding on each side, up to three
+rounds, before the incremental route. The same check on the routed stage of
+run H found no such pin.
 
 3. Run J, commit 4631521
 ========================
 
-Commit 4631521 holds the fix above, the trunk route of runs/trunk_route.rst
-for both clocks, the layout picture and the hand-off views.
+Commit 4631521 holds the first fix above, the trunk route of
+runs/trunk_route.rst for both clocks, the layout picture and the hand-off
+views.
