@@ -634,9 +634,8 @@ registers and SRAM clock pins alone may use lower layers. The trunk buffers are
 placed by script. The tree builder builds the leaves below the taps, with all
 gated nets named to it, and gated branches are then balanced against free ones.
 The outer taps are fed through a repeater halfway along the trunk. The
-trunk nets of both clocks are routed before the signal nets, alone, with M2
-to M5 blocked outside a window round each trunk pin, so that only the via
-stacks use those layers. After routing, the balance is checked again on
+route guides of the trunk nets of both clocks are lifted to M6 and M7 before
+detailed routing. After routing, the balance is checked again on
 extracted wires, and a tap, clock
 gate or register tree whose earliest tenth of sinks lies more than 55 ps
 before the latest sink gets delay buffers ahead of it, as long as the latest

@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source flow/session.tcl
-source flow/trunk_route.tcl
 
 set clock_tree_built 1
 open_stage $pnr_dir/5_1_grt.odb
@@ -17,10 +16,7 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 
 # The routing layers are the session's, M2 to M7. The iterations are capped
-# so that a route that stalls still ends and is judged by sign-off. The
-# clock trunks are routed first, alone.
-route_trunks $report_dir/5_2_route.trunks.drc.rpt
-
+# so that a route that stalls still ends and is judged by sign-off.
 detailed_route \
     -output_drc $report_dir/5_2_route.drc.rpt \
     -drc_report_iter_step 5 \

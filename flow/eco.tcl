@@ -401,7 +401,6 @@ proc route_pass {pass} {
         }
     }
     legalize 5_3_eco
-    repair_pin_access
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -444,67 +443,38 @@ proc route_pass {pass} {
     }
 }
 
-# A cell that a pass places can leave a neighbour's pin without any access
-# point, and the incremental route then stops when it reroutes that pin's
-# net (DRT-1231 on a scan-enable pin, clean run at commit 607b1fd). Taking the
-# cell's nets out and routing again in the same session left 527 violations
-# that no later pass removed. Pin access is therefore computed after the
-# cells are legalized, and each cell with a connected pin that has no access
-# point is unlocked and legalized again with a site of padding on each side,
-# until every such pin has one.
-proc pin_access_misses {} {
-    pin_access
-    set misses {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            if {[llength [$iterm getPrefAccessPoints]] == 0} {
-                lappend misses $inst
-                break
-            }
-        }
-    }
-    return $misses
-}
-
-proc repair_pin_access {} {
-    for {set round 1} {$round <= 3} {incr round} {
-        set misses [pin_access_misses]
-        if {[llength $misses] == 0} {
-            puts "pin access: every connected pin has an access point"
-            return
-        }
-        set names {}
-        set cells {}
-        foreach inst $misses {
-            lappend names [$inst getName]
-            lappend cells [sta::find_instance [$inst getName]]
-            $inst setPlacementStatus PLACED
-        }
-        puts "pin access: round $round, [llength $misses] cells with a pin without access point: [lrange $names 0 4]"
-        set_placement_padding -instances $cells -left 1 -right 1
-        legalize 5_3_eco
-        set_placement_padding -instances $cells -left 0 -right 0
-    }
-    set misses [pin_access_misses]
-    if {[llength $misses] > 0} {
-        write_db $::pnr_dir/5_3_eco.failed.odb
-        error "[llength $misses] cells keep a pin without access point, such as [[lindex $misses 0] getName]"
-    }
-}
-
+# The incremental route can stop on a pin that has no access point left
+# (DRT-1231 on a scan-enable pin of a cell that the pass had not touched,
+# clean run at commit 607b1fd). Taking that cell's nets out and routing again
+# in the same session stalled at 527 violations, and computing pin access
+# after legalization found no pin without access point. On that error every
+# signal wire is therefore taken out, the guides kept, and the design routed
+# afresh.
 proc route_incremental {pass} {
-    detailed_route \
+    set log $::report_dir/5_3_eco.route_$pass.log
+    set route [list detailed_route \
         -output_drc $::report_dir/5_3_eco.drc_$pass.rpt \
         -drc_report_iter_step 5 \
         -droute_end_iter 20 \
-        -verbose 1
+        -verbose 1]
+    if {![catch {tee -file $log $route} message]} {
+        return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error $message
+    }
+    set cleared 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco pass $pass: $pin has no access point, all $cleared routed nets lose their wires"
+    {*}$route
 }
 
 # Repair sees the nets that it changes with no wires, so each later pass
