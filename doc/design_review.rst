@@ -6,8 +6,8 @@ The implementation plan was reviewed before design work, from the requirements
 and the plan alone, by working concrete cases through it. Findings O1 to O5
 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to
 B5 budgets. Findings R1 to R4 came from a second review of the revised plan,
-and T1 to T5 from a review of the trunk route that the detailed-route stage
-gained later (runs/trunk_route.rst).
+and T1 to T5 from a review of a trunk route that the detailed-route stage
+gained later and lost again (runs/trunk_route.rst).
 Section numbers refer to the specification.
 
 1. Findings
@@ -235,7 +235,9 @@ Results are recorded with the runs.
        first pass).
      - high
      - The repair stage routes its trunk nets with the other nets, as before,
-       and does not call the trunk route.
+       and does not call the trunk route. The trunk route itself was later
+       taken out of the flow, because the signal route after it ran about 37
+       times slower (runs/trunk_route.rst).
      - the repair stage of every full run
      - none, since the fix is the absence of the step
    * - T5

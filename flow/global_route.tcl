@@ -102,7 +102,7 @@ set trunk_file [open $report_dir/5_1_grt.trunks.rpt w]
 puts $trunk_file $header
 set trunks 0
 set trunks_low 0
-foreach entry [dict get [clock_network clk_core] nets] {
+foreach entry [clock_network_nets] {
     lassign $entry net trunk
     if {!$trunk} {
         continue

@@ -48,14 +48,25 @@ over the die) from its fifth pass to its twentieth, and the second repair
 pass left them as they were. That run was stopped.
 
 Second fix (commit 5f2a634): after each legalization the repair stage
-computes pin access, and every cell with a connected pin without access
-point is legalized again with a site of padding on each side, up to three
-rounds, before the incremental route. The same check on the routed stage of
-run H found no such pin.
+computed pin access and would have legalized again, with a site of padding,
+any cell with a connected pin without access point. In a repeat of the
+repair stage on the routed stage of run H (run H3, five threads) the check
+found no such pin after the first pass's legalization
+(``pin access: every connected pin has an access point``), so it does not
+predict the error.
+
+Third fix (commit 9f1abea): on DRT-1231 every signal wire is taken out, the
+guides are kept, and the design is routed afresh, as a full detailed route
+with no wire in place. Its repeat on the routed stage of run H on eight
+threads (run H4) is recorded below.
 
 3. Run J, commit 4631521
 ========================
 
 Commit 4631521 holds the first fix above, the trunk route of
 runs/trunk_route.rst for both clocks, the layout picture and the hand-off
-views.
+views. The stages up to global routing passed. The detailed-route stage
+routed the trunks and then reached 10% of the signal route's first pass in
+22.6 minutes, against 36 s in run H, and the run was stopped there
+(runs/trunk_route.rst, section 4). No stage after it was reached.
+

@@ -71,8 +71,9 @@ routed, logged 754,345 violations in the first pass: the blockages lie over
 the signal wires already there. The repair stage therefore routes its
 trunk nets as before.
 
-The flow takes trial 4 (``flow/trunk_route.tcl``, called by
-``flow/detail_route.tcl`` before the signal route), for both clocks.
+Trial 4 went into the flow for both clocks (``flow/trunk_route.tcl``, called
+by ``flow/detail_route.tcl`` before the signal route, commits a98f147 to
+4631521).
 
 3. Review
 =========
@@ -89,5 +90,32 @@ trunk was outside both the flow's trunk steps and the report (T5): 3 of 6
 4. Full run
 ===========
 
-The full run of this change is the clean run of commit 4631521 (run J of
-runs/clean_run.rst).
+The clean run of commit 4631521 (run J of runs/clean_run.rst) built the
+flow to the detailed-route stage. The trunk route took 251 trunk nets of both
+clocks and ended with 7 violations. The signal route after it then reached
+10% of its first pass in 22.6 minutes, where the same stage of run H, with
+no wire in place, took 36 s::
+
+    trunk route: 251 trunk nets, 1096 pin windows, 45440 blockages on M2 M3 M4 M5
+    trunk route: 7 violations, 0 trunk nets left unrouted
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 7 violations.
+        elapsed time = 00:22:34, memory = 8729.56 (MB).
+
+At that rate the stage would have taken hours, and the run was stopped. The
+router treats a design that already holds wires as an incremental route,
+which appears to explain the slowdown, but this was not confirmed. The trunk
+route was taken out of the flow again (commit 9f1abea). The clock-layer
+report of the routed stage of run J was not reached.
+
+5. Result
+=========
+
+The third attempt closes the rule on the trunks routed alone no better than
+37 of 245 failing nets, and a flow with it does not finish in a working
+day. The rule stays open in signoff/pending. What this attempt leaves for
+the next one: routing the trunks in rounds so that touching windows are
+never open together (T1), and a signal route that does not slow down when
+the trunk wires are in place, for example with the trunk nets held as
+special nets during the signal route and returned to ordinary wiring after
+it.

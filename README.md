@@ -26,18 +26,23 @@ runs/full_pass_2_congestion.png.
 
 The design at this commit is not signed off. The last SIGNOFF PASS is run G
 of runs/repair_repeat.rst (29 groups passed), a repair stage rerun on the
-routed stage of the second full pass, and its figures are given below. A
-clean `make signoff` of commit 607b1fd (run H of runs/clean_run.rst), the
-first with constants propagated across units in synthesis, stopped in the
-repair stage on a pin without access point (DRT-1231). Later commits route
-the clock trunks of both clocks first through pin windows
-(runs/trunk_route.rst) and check pin access after each legalization of the
-repair stage. The design as built at this commit has had no full run.
+routed stage of the second full pass, and its figures are given below. No
+clean `make signoff` of one commit has passed since (runs/clean_run.rst).
+Run H (commit 607b1fd), the first with constants propagated across units in
+synthesis, stopped in the repair stage on a pin without access point
+(DRT-1231). Run J (commit 4631521), with the clock trunks routed first
+through pin windows, was stopped in the detailed-route stage, whose signal
+route ran about 37 times slower than without the trunk wires in place; that
+trunk route has been taken out again (runs/trunk_route.rst). The repair
+stage now routes the design afresh after DRT-1231, which a repeat of run H's
+repair stage is testing. The design as built at this commit has had no full
+run.
 
 Open: the clock-layer rule (119 of 292 trunk nets of run G fail once the
-`clk_reg` trunk is counted), a clean run of one commit, the cell count (66%
-over the first estimate at 512 tenants), and the items of Known weaknesses.
-The RTL is frozen at commit 842c881 (section RTL freeze below).
+`clk_reg` trunk is counted; three attempts recorded), a clean run of one
+commit, the cell count (66% over the first estimate at 512 tenants), and the
+items of Known weaknesses. The RTL is frozen at commit 842c881 (section RTL
+freeze below).
 
 The figures below come from run G: stages up to detailed routing built at
 commit 253d821 (the second full pass, runs/full_pass_2.rst), the repair
@@ -116,18 +121,18 @@ floorplan stage derives it:
 - Clock trunk layers fail the specification's rule. In run G, 116 of 286 `clk_core` trunk
   nets kept wire below M6 beyond the via stack allowance (1.1 um at the median, 5.8 um at most),
   and 3 of 6 `clk_reg` trunk nets, which the report left out until the review of the trunk
-  route (doc/design_review.rst, T5). The detailed router leaves the lifted guides for short
-  runs on M2 and M3 even with no other net routed (79 of 247 trunk nets). Three attempts:
-  lifted guides (the flow since the second full pass); the failing nets routed again with the
-  routing range M6 to M7, which stops with DRT-0255; and the trunks routed first, alone, with
-  M2 to M5 blocked outside a window at each pin, which leaves 37 of 245 failing on the trunks
-  alone, where windows of different nets touch (runs/trunk_route.rst). The signal route and
-  the repair stage can move trunk wires again (T3), and the repair stage routes its own delay
-  buffers' trunk nets on all layers (T4).
+  route (doc/design_review.rst, T5); the guides of both clocks are now lifted, and all 251
+  pass on the global-route stage of run J. The detailed router leaves the lifted guides for
+  short runs on M2 and M3 even with no other net routed (79 of 247 trunk nets). Three
+  attempts: lifted guides (the flow since the second full pass); the failing nets routed again
+  with the routing range M6 to M7, which stops with DRT-0255; and the trunks routed first,
+  alone, with M2 to M5 blocked outside a window at each pin, which left 37 of 245 failing on
+  the trunks alone and slowed the signal route after it about 37 times, so it was taken out
+  again (runs/trunk_route.rst).
 - No full `make signoff` of one commit has passed since the routed stage of run G was built.
-  Run H (commit 607b1fd) stopped in the repair stage on DRT-1231. In a repeat of that stage,
-  taking the cell's nets out and routing again left 527 violations, so the repair stage now
-  checks pin access after each legalization instead; that check has run only in a trial
+  Run H stopped in the repair stage on DRT-1231; taking the cell's nets out and routing again
+  in the same session left 527 violations, and a pin-access check after legalization found no
+  pin without access point. The repair stage now routes every net afresh after that error
   (runs/clean_run.rst).
 - The routed stage of the netlist with constants propagated reads -41.2 ps of setup before
   the repair stage, against -23.6 ps in run G, and the clock balance places 74 delay buffers
