@@ -125,18 +125,23 @@ set given_spef [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "
 if {$given_spef && !$routed} {
     cannot_run "CLOCK_SPEF is set but the clock nets have no wires"
 }
-if {$given_spef} {
-    if {![file isfile $::env(CLOCK_SPEF)]} {
-        cannot_run "no file $::env(CLOCK_SPEF)"
-    }
+# Any warning of the SPEF reader stops the check
+proc read_spef_strict {path what} {
     utl::teeStringBegin
-    read_spef $::env(CLOCK_SPEF)
+    read_spef $path
     set spef_log [utl::teeStringEnd]
     set spef_warnings [regexp -all -line {^\[WARNING} $spef_log]
     if {$spef_warnings > 0} {
         set first [lindex [regexp -all -inline -line {^\[WARNING.*$} $spef_log] 0]
-        cannot_run "$spef_warnings warnings reading $::env(CLOCK_SPEF), such as: $first"
+        cannot_run "$spef_warnings warnings reading $what, such as: $first"
     }
+}
+
+if {$given_spef} {
+    if {![file isfile $::env(CLOCK_SPEF)]} {
+        cannot_run "no file $::env(CLOCK_SPEF)"
+    }
+    read_spef_strict $::env(CLOCK_SPEF) $::env(CLOCK_SPEF)
     set parasitics "extracted"
 } elseif {$routed} {
     # The timer sees the extracted wires only once they are read back from
@@ -149,15 +154,8 @@ if {$given_spef} {
     # A net that shares its name with an instance is written in a form that
     # the reader takes for an instance pin (STA-1652), and such a net keeps
     # no wires. Any warning of the reader therefore stops the check.
-    utl::teeStringBegin
-    read_spef $spef_path
-    set spef_log [utl::teeStringEnd]
+    read_spef_strict $spef_path "the extracted wires back"
     file delete $spef_path
-    set spef_warnings [regexp -all -line {^\[WARNING} $spef_log]
-    if {$spef_warnings > 0} {
-        set first [lindex [regexp -all -inline -line {^\[WARNING.*$} $spef_log] 0]
-        cannot_run "$spef_warnings warnings reading the extracted wires back, such as: $first"
-    }
     set parasitics "extracted"
 } elseif {$guided} {
     if {[catch {estimate_parasitics -global_routing} message]} {
