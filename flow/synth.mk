@@ -17,7 +17,10 @@ SYNTH_SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(o
 # every inferred flop.
 SYNTH_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-SYNTH_ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's rule for the netlist and its SDC names both targets without
+# grouping them, so under make -j it ran synthesis twice at once and one run
+# read the other's half-written memory report. Its make runs serially.
+SYNTH_ORFS         = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                      DESIGN_CONFIG=flow/synth/config.mk \
                      WORK_HOME=$(SYNTH_DIR) \
                      NUM_CORES=$(SYNTH_CORES) \
