@@ -34,6 +34,24 @@ global route    -11.9       -24.4       +1.3        61.16%       79,673
 detailed route  -41.2       -690.7      -3.0        61.16%       79,673
 ==============  ==========  ==========  ==========  ===========  ======
 
+The worst setup path of the global-route stage (functional constraints, slow
+corner, estimated wires) runs from the pick's valid flop through a bank's
+saturation logic to a register-block counter::
+
+    Startpoint: u_pick/pick_valid$_SDFF_PN0_ (clocked by clk_core)
+    Endpoint: u_reg_block/wait_count[4]$_SDFFE_PP0P_ (clocked by clk_core)
+     134.49  691.37 ^ wire3138/Y (BUFx16f_ASAP7_75t_R)
+      85.62 1150.86 v _369_/Y (OR5x2_ASAP7_75t_SL)
+            1484.26   data arrival time
+            1472.40   data required time
+             -11.86   slack (VIOLATED)
+
+Its worst hold endpoints at the fast corner are scan inputs of the bitmaps
+(``u_bitmap/g_group[1].guar_group[15]$_SDFF_PN0_/SI``, +1.28 ps) in
+``clk_core`` and register-bridge data (+11.09 ps) in ``clk_reg``. The stage
+reports time the functional constraints only; shift mode is timed by
+sign-off alone, which this run did not reach.
+
 Global routing ended without overflow and the detailed route without
 violations. The routed stage reads worse than that of run G (-23.6 ps,
 -344.9 ps), and the repair stage's clock balance on it places 74 delay
