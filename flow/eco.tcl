@@ -448,8 +448,10 @@ proc route_pass {pass} {
 # clean run at commit 607b1fd). Taking that cell's nets out and routing again
 # in the same session stalled at 527 violations, and computing pin access
 # after legalization found no pin without access point. On that error every
-# signal wire is therefore taken out, the guides kept, and the design routed
-# afresh.
+# signal wire is taken out, the guides kept, and the design routed afresh, so
+# that the stage ends and sign-off judges the routing. On the routed stage of
+# that run the fresh route still ended with the same 527 violations at the
+# same places as the retry, so their cause lies in the pass's placement.
 proc route_incremental {pass} {
     set log $::report_dir/5_3_eco.route_$pass.log
     set route [list detailed_route \

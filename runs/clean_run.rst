@@ -73,10 +73,26 @@ found no such pin after the first pass's legalization
 (``pin access: every connected pin has an access point``), so it does not
 predict the error.
 
-Third fix (commit 9f1abea): on DRT-1231 every signal wire is taken out, the
-guides are kept, and the design is routed afresh, as a full detailed route
-with no wire in place. Its repeat on the routed stage of run H on eight
-threads (run H4) is recorded below.
+Third change (commit 9f1abea): on DRT-1231 every signal wire is taken out,
+the guides are kept, and the design is routed afresh. A repeat of the repair
+stage on the routed stage of run H on eight threads (run H4) met the same
+pin in the first pass, took out the wires of all 79,384 routed nets and
+routed them again. That route also stalled at 527 violations, with the same
+types and at exactly the same places as in run H2 (the two reports differ
+in no line)::
+
+    eco pass 1: g_bank\[6\].u_bank/b1_op\[0\]$_DFF_P_/SE has no access point, all 79384 routed nets lose their wires
+    eco pass 1: 527 routing violations
+
+The violations therefore follow from the first pass's placement and not
+from the state that the stopped route left. The cells at four of the places
+are ordinary data cells and buffers, ``check_placement`` passes on that
+placement, and the cause was not found. The repair stage keeps the fresh
+route, so that it ends and sign-off judges the routing, and the run was
+stopped there. The routed stage of run G went through the same stage
+without a violation, so the cause is specific to the new netlist's
+placement or to the 712 cells that its first pass changes (580 in run G).
+
 
 3. Run J, commit 4631521
 ========================
