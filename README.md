@@ -59,7 +59,8 @@ named.
 | Bench runs | all pass | 15 of 15 items | sign-off bench |
 | Coverage of lines and branches | 90% | 98.0% of lines, 97.0% of branches | sign-off coverage |
 | Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | sign-off mutants |
-| Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2`, tests/proofs/run.py |
+| Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2` with the tests of commit 6af9228; tests/proofs/run.py |
+| Gates whose inputs are all tied | none | 0 in the synthesized netlist of run H (67,684 cells, 9 scan-output placeholders) | scripts/tied_gates.py |
 | Review fixes removed one at a time | each caught | 19 of 19 faults | sign-off faults, doc/design_review.rst |
 | Setup, func, SS / TT / FF | 0 ps | +3.7 / +221.4 / +289.5 ps | sign-off slack |
 | Hold, func, SS / TT / FF | 0 ps | +26.3 / +18.0 / +7.7 ps | sign-off slack |
