@@ -390,17 +390,29 @@ proc route_pass {pass} {
     set block [ord::get_db_block]
     set changed 0
     set locked {}
+    set padded {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $::cells_before $name]
                 || [lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
             incr changed
+            lappend padded [sta::find_instance $name]
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    # New and resized cells keep a site free on each side. Packed against
+    # their neighbours on the new netlist's routed stage, the first pass left
+    # a scan-enable pin without access point (DRT-1231) and 527 violations
+    # that no reroute removed; with the padding the same pass routed clean.
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
     legalize 5_3_eco
+    if {[llength $padded] > 0} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -451,7 +463,8 @@ proc route_pass {pass} {
 # signal wire is taken out, the guides kept, and the design routed afresh, so
 # that the stage ends and sign-off judges the routing. On the routed stage of
 # that run the fresh route still ended with the same 527 violations at the
-# same places as the retry, so their cause lies in the pass's placement.
+# same places as the retry, so their cause lay in the pass's placement,
+# which the padding of new cells in each pass now changes.
 proc route_incremental {pass} {
     set log $::report_dir/5_3_eco.route_$pass.log
     set route [list detailed_route \

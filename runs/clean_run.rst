@@ -93,6 +93,19 @@ stopped there. The routed stage of run G went through the same stage
 without a violation, so the cause is specific to the new netlist's
 placement or to the 712 cells that its first pass changes (580 in run G).
 
+Of the 527 violations, 140 lie nearest to a cell that the first pass added,
+resized or moved, although those are 0.9% of the cells. Fourth change
+(commit after 9f1abea, "padding"): new and resized cells keep one site free
+on each side while each pass legalizes them. A repeat of the repair stage on
+the routed stage of run H on seven threads (run H5) then routed the first
+pass to 0 violations without DRT-1231::
+
+    eco pass 1: 712 cells new or resized, 194 moved, 888 nets lose their wires
+    [INFO DRT-0199]   Number of violations = 0.
+    eco pass 1: 0 routing violations
+
+The fresh route after DRT-1231 stays in the stage as a fallback.
+
 
 3. Run J, commit 4631521
 ========================

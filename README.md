@@ -34,11 +34,11 @@ synthesis, stopped in the repair stage on a pin without access point
 through pin windows, was stopped in the detailed-route stage, whose signal
 route ran about 37 times slower than without the trunk wires in place; that
 trunk route has been taken out again (runs/trunk_route.rst). The repair
-stage now routes the design afresh after DRT-1231, but in a repeat of run
-H's repair stage that fresh route stalled at 527 violations, the same as an
-earlier retry, so the first repair pass of the new netlist leaves a
-placement that the router cannot finish; its cause is open. The design as
-built at this commit has had no full run.
+stage now keeps a site free beside every cell that a repair pass adds or
+resizes. Without it, the first pass on the new netlist left a pin without
+access point and 527 violations that no reroute removed; with it, a repeat
+of run H's repair stage routed that pass clean (runs/clean_run.rst). The
+design as built at this commit has had no full run.
 
 Open: the clock-layer rule (119 of 292 trunk nets of run G fail once the
 `clk_reg` trunk is counted; three attempts recorded), a clean run of one
@@ -133,10 +133,11 @@ floorplan stage derives it:
   the trunks alone and slowed the signal route after it about 37 times, so it was taken out
   again (runs/trunk_route.rst).
 - No full `make signoff` of one commit has passed since the routed stage of run G was built.
-  Run H stopped in the repair stage on DRT-1231. Routing again after it, with the cell's nets
-  taken out or with every wire taken out, stalled both times at the same 527 violations at the
-  same places, and a pin-access check after legalization found no pin without access point, so
-  the first repair pass's placement of the new netlist is the open cause (runs/clean_run.rst).
+  Run H stopped in the repair stage on DRT-1231. Routing again after it stalled at the same
+  527 violations, which clustered round the cells that the pass had changed. The repair stage
+  now pads new and resized cells by a site on each side, which routed that pass clean in a
+  repeat of the stage; the later passes and the finished design of that repeat are not yet
+  judged (runs/clean_run.rst).
 - The routed stage of the netlist with constants propagated reads -41.2 ps of setup before
   the repair stage, against -23.6 ps in run G, and the clock balance places 74 delay buffers
   against 39.
