@@ -95,7 +95,7 @@ placement or to the 712 cells that its first pass changes (580 in run G).
 
 Of the 527 violations, 140 lie nearest to a cell that the first pass added,
 resized or moved, although those are 0.9% of the cells. Fourth change
-(commit after 9f1abea, "padding"): new and resized cells keep one site free
+(commit ef4c321): new and resized cells keep one site free
 on each side while each pass legalizes them. A repeat of the repair stage on
 the routed stage of run H on seven threads (run H5) then routed the first
 pass to 0 violations without DRT-1231::
