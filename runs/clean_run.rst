@@ -107,7 +107,43 @@ pass to 0 violations without DRT-1231::
 The fresh route after DRT-1231 stays in the stage as a fallback.
 
 
-3. Run J, commit 4631521
+3. Repeat H5, repair stage with padding
+=======================================
+
+Run H5 continued to the end of the repair stage (three passes, 0 routing
+violations after each, 68 minutes on seven threads), and the finishing stage
+and the GDS were then built by hand from its database. Its stages up to the
+detailed route are run H's (commit 607b1fd), its repair stage that of commit
+a50f3aa with the padding of commit ef4c321, so it is no clean run of one
+commit. ``signoff run --only lock,function,logic,layout,decks,timing,goals,size
+-j 8`` gave SIGNOFF PARTIAL with 27 groups passed and none failed (faults,
+rebuilt, levels and record not run). Its figures are given in the following
+table.
+
+======================================  ===================================
+Figure                                  Run H5
+======================================  ===================================
+Setup, func, SS / TT / FF               +10.0 / +211.5 / +290.7 ps
+Setup, shift, SS / TT / FF              +1,003.5 / +1,089.3 / +1,128.0 ps
+Hold, both modes, SS / TT / FF          +20.3 / +14.4 / +8.1 ps
+Equivalence, RTL to final netlist       pass (sign-off rtl and equiv)
+IR drop                                 1.195%
+Power at the workload                   57.46 mW
+Cells, synthesized / placed             67,609 / 80,309
+Utilization                             61.43%
+Die area, aspect ratio                  20,612.6 um^2, 2.0 (goals pass)
+Clock skew / insertion (own check)      78.1 ps / 351.0 ps, FAIL by 1.0 ps
+Clock-layer report, both clocks         133 of 325 trunk nets fail
+SLVT share                              25.6%
+Tied gates in the final netlist         none
+======================================  ===================================
+
+The repair stage's clock balance placed 74 delay buffers (39 in run G), and
+the latest sink, a register of bank 5
+(``g_bank[5].u_bank/b2_word[0]``), came out 1.0 ps over the 350 ps insertion
+limit once extracted, while the balance had held it within its 340 ps goal. runs/layout_repair_h5.png shows the design.
+
+4. Run J, commit 4631521
 ========================
 
 Commit 4631521 holds the first fix above, the trunk route of

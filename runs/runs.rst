@@ -53,6 +53,8 @@ clean run H           detailed route  -41.2         -690.7      -3.0       0    
 clean run H           repair stage    stopped       n/a         n/a        0         n/a    n/a              clean_run.rst
 repair H, retry       repair stage    n/a           n/a         n/a        0         527    n/a              clean_run.rst
 repair H, pin check   repair stage    stopped       n/a         n/a        0         n/a    n/a              clean_run.rst
+repair H5, padding    repair stage    +10.0         0.0         +8.1       0         0      9,537            clean_run.rst
+repeat H5, sign-off   GDS             +10.0         0.0         +8.1       0         0      9,537            clean_run.rst
 clean run J           clock tree      -12.0         -39.2       -0.9       n/a       n/a    9,201            clean_run.rst
 clean run J           global route    -4.5          -6.4        -11.7      0         n/a    9,491            clean_run.rst
 clean run J           detailed route  stopped       n/a         n/a        0         n/a    n/a              trunk_route.rst

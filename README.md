@@ -37,8 +37,13 @@ trunk route has been taken out again (runs/trunk_route.rst). The repair
 stage now keeps a site free beside every cell that a repair pass adds or
 resizes. Without it, the first pass on the new netlist left a pin without
 access point and 527 violations that no reroute removed; with it, a repeat
-of run H's repair stage routed that pass clean (runs/clean_run.rst). The
-design as built at this commit has had no full run.
+of run H's repair stage routed every pass clean (run H5 of
+runs/clean_run.rst: run H's stages to the detailed route with this repair
+stage, not a clean run). Sign-off on H5 without its faults passed all 27
+groups that ran (setup +10.0 ps, hold +8.1 ps, RTL equivalence, DRC, LVS),
+and of the project's checks insertion came out 1.0 ps over the 350 ps limit
+(skew 78.1 ps) and 133 of 325 trunk nets fail the clock-layer report. The
+design as built at this commit has had no full run of one commit.
 
 Open: the clock-layer rule (119 of 292 trunk nets of run G fail once the
 `clk_reg` trunk is counted; three attempts recorded), a clean run of one
@@ -135,9 +140,9 @@ floorplan stage derives it:
 - No full `make signoff` of one commit has passed since the routed stage of run G was built.
   Run H stopped in the repair stage on DRT-1231. Routing again after it stalled at the same
   527 violations, which clustered round the cells that the pass had changed. The repair stage
-  now pads new and resized cells by a site on each side, which routed that pass clean in a
-  repeat of the stage; the later passes and the finished design of that repeat are not yet
-  judged (runs/clean_run.rst).
+  now pads new and resized cells by a site on each side, which routed every pass clean in a
+  repeat of the stage (run H5). That repeat leaves insertion 1.0 ps over the limit, with 74
+  delay buffers from the clock balance where run G had 39 (runs/clean_run.rst).
 - The routed stage of the netlist with constants propagated reads -41.2 ps of setup before
   the repair stage, against -23.6 ps in run G, and the clock balance places 74 delay buffers
   against 39.
