@@ -150,6 +150,21 @@ set balance_limit 4
 set insertion_goal 340.0
 set balance_step   20.0
 
+# Each buffer adds 25 to 37 ps, so the last one can lift the earliest tenth
+# well past the floor, and every sink below it with it: in the repair of run
+# H's repeat H5 the west tap's two buffers left its earliest tenth 24.2 ps
+# above the floor, and its latest sinks, 10.7 ps later once routed, 1.0 ps
+# over the specification's insertion. Each buffer that a pin gains is
+# therefore exchanged, last first, for the trim cell that gives the earliest
+# latest sink while the earliest tenth stays at the floor. The cells are
+# buffers of the balance cell's size and below, in low and super-low
+# threshold voltage, which drive the short net to the tap, gate or root
+# ahead of them well within the clock slew limit.
+set trim_cells {
+    BUFx2_ASAP7_75t_L  BUFx3_ASAP7_75t_L  BUFx4_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+}
+
 # Latest clk_core arrival at a pin, slow corner, in ps
 proc clock_arrival {pin_name} {
     set pin [sta::find_pin $pin_name]
@@ -213,6 +228,33 @@ proc earliest_tenth {pins} {
     return [lindex $values [expr {[llength $values] / 10}]]
 }
 
+# Gives one balance buffer the trim cell with the earliest latest sink below
+# it among those that keep the earliest tenth at the floor
+proc trim_buffer {buffer sinks} {
+    set db [ord::get_db]
+    set first [[$buffer getMaster] getName]
+    set best $first
+    set best_latest [lindex [arrivals $sinks] end]
+    foreach cell $::trim_cells {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            error "no trim cell $cell"
+        }
+        $buffer swapMaster $master
+        set values [arrivals $sinks]
+        if {[lindex $values [expr {[llength $values] / 10}]] >= $::floor
+                && [lindex $values end] < $best_latest} {
+            set best $cell
+            set best_latest [lindex $values end]
+        }
+    }
+    $buffer swapMaster [$db findMaster $best]
+    if {$best ne $first} {
+        puts [format "clock balance: %-48s %s for %s, latest at %.1f ps" \
+            [$buffer getName] $best $first $best_latest]
+    }
+}
+
 # Delay buffers ahead of one pin while the earliest tenth of its sinks lies
 # below the floor
 proc delay_ahead {pin sinks name} {
@@ -221,6 +263,7 @@ proc delay_ahead {pin sinks name} {
     set term  [string range $pin [expr {$split + 1}] end]
     lassign [inst_center $inst] x y
     set added 0
+    set buffers {}
     set step $::balance_step
     while {$added < $::balance_limit} {
         set values [arrivals $sinks]
@@ -236,8 +279,12 @@ proc delay_ahead {pin sinks name} {
         set net [[$inst findITerm $term] getNet]
         insert_buffer -net [$net getName] -load_pins [list $pin] -buffer_cell $::balance_cell \
             -location [list [expr {$x / [dbu]}] [expr {$y / [dbu]}]] -buffer_name $name
+        lappend buffers [[[[$inst findITerm $term] getNet] getFirstOutput] getInst]
         incr added
         set step [expr {max($::balance_step, [lindex [arrivals $sinks] end] - $before)}]
+    }
+    foreach buffer [lreverse $buffers] {
+        trim_buffer $buffer $sinks
     }
     if {$added > 0} {
         set values [arrivals $sinks]
