@@ -149,13 +149,15 @@ says    = "trunk nets leave M6 and M7"
 # ------------------------------------------------------------------------------
 
 # The repair stage is rerun from the routed design with its delay buffers
-# taken out and one repair pass, in about forty minutes at four threads. The
-# clean copy is checked on the flow's own repaired design.
+# taken out and one repair pass, on eight threads: its pass can hit a pin
+# without access point (DRT-1231) and then routes the whole block afresh,
+# which took over 60 minutes at four threads in run L. The clean copy is
+# checked on the flow's own repaired design.
 
 # L5 gated branches balanced after the tree
 [[fault]]
 patch   = "tests/cases/faults/l5_unbalanced_branches.patch"
-build   = "env PNR_DIR=build/pnr THREADS=4 ECO_PASSES=1 openroad -exit -no_init -threads 4 flow/eco.tcl"
+build   = "env PNR_DIR=build/pnr THREADS=8 ECO_PASSES=1 openroad -exit -no_init -threads 8 flow/eco.tcl"
 needs   = ["build/pnr/5_2_route.odb", "build/pnr/5_3_eco.odb"]
 command = "env CLOCK_DB=build/pnr/5_3_eco.odb openroad -no_splash -no_init -threads 4 -exit scripts/clock_skew.tcl"
 says    = "ps over"

@@ -5,6 +5,11 @@
 include = ["signoff/ivory_sch.limits.toml", "signoff/faults.toml"]
 design  = "design.json"
 
+# Every time-out doubled: the L5 fault reruns the repair stage, which routes
+# the whole block afresh when a pin has no access point (DRT-1231), and that
+# took over the default 60 minutes in the clean run L of runs/clean_run.rst
+patience = 2
+
 [files]
 synth = "build/synth/ivory_sch.synth.v"
 odb   = "build/pnr/6_final.odb"
@@ -165,3 +170,25 @@ corner   = "TT"
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Abstract, timing models and clock summary as make views writes them, each
+# committed copy refreshed by make views-update
+[[rebuilt]]
+committed = "views/ivory_sch.lef"
+built     = "build/views/ivory_sch.lef"
+
+[[rebuilt]]
+committed = "views/ivory_sch_SS.lib"
+built     = "build/views/ivory_sch_SS.lib"
+
+[[rebuilt]]
+committed = "views/ivory_sch_FF.lib"
+built     = "build/views/ivory_sch_FF.lib"
+
+[[rebuilt]]
+committed = "views/clock_summary.txt"
+built     = "build/views/clock_summary.txt"
