@@ -14,7 +14,12 @@ specification.
 The measured figures in the tables below come from run G of the run record
 "Repair stage repeated: trunk layers, constant gates, wire slews", the run that
 signed off, and from the views that ``make views`` built from its routed
-database. Limits and budgets are those of the specification.
+database. The views now kept in ``views/`` come from the final database of
+clean run L of the run record "Clean runs of make signoff, one commit", whose
+clock figures at SS are 73.2 ps of skew and 345.4 ps of insertion, and whose
+timing models agree with the block within 1.0 ps at SS and FF. The tables
+below have not yet been renewed from run L. Limits and budgets are those of
+the specification.
 
 1. Hand-off views
 =================

@@ -153,3 +153,119 @@ routed the trunks and then reached 10% of the signal route's first pass in
 22.6 minutes, against 36 s in run H, and the run was stopped there
 (runs/trunk_route.rst, section 4). No stage after it was reached.
 
+
+5. Trim of the balance buffers, commit 5196dfe
+==============================================
+
+Cause of run H5's insertion miss: a per-tap reading of run H5's final
+database (slow corner, extracted wires) put the latest sink, 351.0 ps, under
+the west tap (the b2 branches of banks 4 and 5). The repair stage's clock
+balance had placed two BUFx4_ASAP7_75t_L there, whose earliest tenth of
+sinks then read 315.7 ps against the balance floor of 291.5 ps, 24.2 ps over
+it, and that tap's latest sink grew by 10.7 ps from the balance's reading
+(340.3 ps) to the routed and extracted one. The per-tap spans of run H5 were
+west 314.9 to 351.0 ps, centre 287.5 to 344.7 ps and east 272.9 to 332.0 ps.
+
+Fix (commit 5196dfe): after the balance, each balance buffer is tried, last
+placed first, as each of BUFx2, BUFx3 and BUFx4 in the L and SL threshold
+voltages, and keeps the fastest one whose earliest tenth of sinks stays at
+the floor.
+
+Probe Kb ran the repair stage of commit 5196dfe up to the end of the clock
+balance on run H's routed stage (seven threads, 9 minutes). The two west-tap
+buffers became BUFx3_ASAP7_75t_SL, and that tap's latest sink read 316.3 ps
+(340.3 ps before) with its earliest tenth at 291.7 ps. After the balance all
+sinks lay from 272.8 to 342.4 ps (up to 346.5 ps in run H5) with 78 delay
+buffers. Probe Kb was stopped there by design; run K, the whole repair stage
+on the same database, had finished its second pass with 0 routing violations
+when the machine was shut down, and its figures were lost with the build
+folder. The fix is therefore judged by the clean run of section 6, not by
+run K.
+
+6. Clean run L, commit 5196dfe
+==============================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a fresh clone of
+commit 5196dfe with an empty build folder, in 240 minutes. Every stage was
+built in that run. The stage figures are given in the following table (slow
+corner for setup, fast corner for hold).
+
+==============================  ==========  ==========  ==========  ===========  ==========
+Stage                           WNS (ps)    TNS (ps)    Hold (ps)   Utilization  Cell area
+==============================  ==========  ==========  ==========  ===========  ==========
+Placed                          -2.7        -3.6        +0.2        57.88%       8,851.6
+Clock tree                      -12.0       -39.4       -0.9        59.69%       9,200.6
+Global route                    -4.2        -7.4        -15.8       61.17%       9,487.0
+Detailed route, extracted       -30.2       -468.6      -22.6       61.17%       9,487.0
+Repair stage, three passes      +10.1       0.0         +8.0        61.41%       9,532.9
+==============================  ==========  ==========  ==========  ===========  ==========
+
+The repair stage's clock balance placed 90 delay buffers and read all sinks
+from 271.4 to 341.9 ps. The trim of section 5 swapped the two west-tap
+buffers to BUFx3_ASAP7_75t_SL (that tap's latest sink 315.6 ps) and most gate
+buffers to BUFx2 or BUFx3 cells. Its first pass changed 641 cells, found a pin
+without access point (``u_reg_block/g_counter[0].count[13]``, pin SE) and
+routed the block afresh, with 0 violations. The second and third passes
+changed 207 and 20 cells and routed clean.
+
+``signoff run`` gave SIGNOFF FAIL with 28 groups passed and one in error.
+The fault ``l5_unbalanced_branches``, which reruns the repair stage on four
+threads, hit the same pin without access point, began the fresh route and
+was stopped at the 60-minute time-out. Its 21 other faults were caught. The
+fault now runs on eight threads and every time-out is doubled (commit
+61d166b). That change has not been run through the faults group yet.
+
+======================================  ===================================
+Figure                                  Run L
+======================================  ===================================
+Setup, func, SS / TT / FF               +10.1 / +219.2 / +297.4 ps
+Setup, shift, SS / TT / FF              +1,004.1 / +1,089.6 / +1,128.3 ps
+Hold, both modes, SS / TT / FF          +19.4 / +13.9 / +8.0 ps
+Data transition, worst                  108 ps at SS (limit 120 ps)
+Clock transition, worst                 44.9 ps (limit 60 ps)
+Port skew, clk_core, func               26.1 ps at SS (limit 62.5 ps)
+Routing, DRC, LVS                       0 violations, pass, pass
+Equivalence, RTL to final netlist       pass (sign-off rtl and equiv)
+IR drop, VDD / VSS                      1.195% / 0.994%
+Power at the workload                   57.47 mW
+Cells, synthesized / placed             67,609 / 80,263
+Die area, aspect ratio                  20,612.6 um^2, 2.0 (goals pass)
+Clock skew / insertion at SS            73.2 ps / 345.4 ps, PASS
+Clock skew / insertion at TT            59.0 ps / 252.1 ps
+Clock skew / insertion at FF            52.8 ps / 208.2 ps
+Clock-layer report, both clocks         139 of 341 trunk nets fail
+SLVT share                              25.7%
+Tied gates, synthesized and final       none
+Timing models against the block         within 1.0 ps at SS and FF
+Faults                                  21 of 22 caught, L5 timed out
+======================================  ===================================
+
+The worst setup paths at SS are, in func,
+``g_bank[3].u_bank/rc_index[1]`` to ``g_bank[3].u_bank/b3_guar`` (+10.1 ps,
+through the replenish logic), and in shift,
+``u_reg_bridge/req_flag`` to ``u_reg_block/u_req_sync/meta`` (+1,004.1 ps).
+The worst hold paths at FF in both modes are
+``g_bank[4].u_bank/wb_word[55]`` to the scan input of
+``g_bank[4].u_bank/b2_word[54]`` (+8.0 ps); at SS it is ``reg_wdata[1]`` to
+``u_reg_bridge/req_wdata[1]`` (+19.4 ps). The finishing stage's report reads::
+
+    setup wns slow                     10.1 ps
+    setup tns slow                      0.0 ps
+    hold wns slow                      18.4 ps
+    hold wns fast                       8.0 ps
+    utilization                       61.41 %
+
+Of the project's checks, every one passed except the clock-layer report
+(139 of 341 trunk nets, on the pending list), and every failure case was seen
+to fail. Insertion came out 4.6 ps under the limit, where run H5 was 1.0 ps
+over it, and skew 73.2 ps against 78.1 ps. Hold kept its margin (+8.0 ps
+against +8.1 ps in H5). The hand-off views of this run were copied to views/
+by ``make views-update`` (commit 61d166b).
+
+A release run of ``make signoff`` on commit 61d166b, with the build folder
+copied from run L, was started twice (once with ``--release``) and stopped
+in the views, because it could not end in the time left before this landing.
+Neither the doubled time-outs nor the ``[[rebuilt]]`` entries therefore have
+a sign-off run. runs/layout_run_l.png shows the final design of run L,
+runs/run_l_route.png its routing and runs/run_l_congestion.png the congestion
+map of its global route.

@@ -59,4 +59,12 @@ clean run J           clock tree      -12.0         -39.2       -0.9       n/a  
 clean run J           global route    -4.5          -6.4        -11.7      0         n/a    9,491            clean_run.rst
 clean run J           detailed route  stopped       n/a         n/a        0         n/a    n/a              trunk_route.rst
 trunk route trials    trunks alone    n/a           n/a         n/a        0         0-19   n/a              trunk_route.rst
+trim probe Kb         clock balance   n/a           n/a         n/a        0         n/a    n/a              clean_run.rst
+repair K, trim        stopped         n/a           n/a         n/a        0         0      n/a              clean_run.rst
+clean run L           placed          -2.7          -3.6        +0.2       n/a       n/a    8,852            clean_run.rst
+clean run L           clock tree      -12.0         -39.4       -0.9       n/a       n/a    9,201            clean_run.rst
+clean run L           global route    -4.2          -7.4        -15.8      0         n/a    9,487            clean_run.rst
+clean run L           detailed route  -30.2         -468.6      -22.6      0         0      9,487            clean_run.rst
+clean run L           repair stage    +10.1         0.0         +8.0       0         0      9,533            clean_run.rst
+run L, sign-off       GDS             +10.1         0.0         +8.0       0         0      9,533            clean_run.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

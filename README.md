@@ -10,102 +10,92 @@ surplus bandwidth is shared by weighted round robin on deficit. The block is clo
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the review
 table is doc/design_review.rst and the integration notes are doc/integration.rst.
 
-![Final layout of run G: cells by unit, SRAM macros, regions and clock trunk](runs/layout_run_g.png)
+![Final layout of clean run L: cells by unit, SRAM macros, regions and clock trunk](runs/layout_run_l.png)
 
-The picture, drawn by flow/layout_image.py from the final database of run G
-(runs/repair_repeat.rst), shows the placed cells coloured by unit, the eight
+The picture, drawn by flow/layout_image.py from the final database of clean run L
+(runs/clean_run.rst, section 6), shows the placed cells coloured by unit, the eight
 SRAM macros in pairs flush with the north and south edges of the outer
 regions, the region outlines, and the clock trunk wires on M6 and M7. The
 ingress and the grant queue sit in strips of their own at the west and east
 edges, bank logic in the channels and in front of the pin edges, and the
 bitmaps, pick trees and replenish in the centre. The routed view and the
-congestion map of the same run are runs/repair_repeat_route.png and
-runs/full_pass_2_congestion.png.
+congestion map of the same run are runs/run_l_route.png and
+runs/run_l_congestion.png.
 
 ## Status
 
-The design at this commit is not signed off. The last SIGNOFF PASS is run G
-of runs/repair_repeat.rst (29 groups passed), a repair stage rerun on the
-routed stage of the second full pass, and its figures are given below. No
-clean `make signoff` of one commit has passed since (runs/clean_run.rst).
-Run H (commit 607b1fd), the first with constants propagated across units in
-synthesis, stopped in the repair stage on a pin without access point
-(DRT-1231). Run J (commit 4631521), with the clock trunks routed first
-through pin windows, was stopped in the detailed-route stage, whose signal
-route ran about 37 times slower than without the trunk wires in place; that
-trunk route has been taken out again (runs/trunk_route.rst). The repair
-stage now keeps a site free beside every cell that a repair pass adds or
-resizes. Without it, the first pass on the new netlist left a pin without
-access point and 527 violations that no reroute removed; with it, a repeat
-of run H's repair stage routed every pass clean (run H5 of
-runs/clean_run.rst: run H's stages to the detailed route with this repair
-stage, not a clean run). Sign-off on H5 without its faults passed all 27
-groups that ran (setup +10.0 ps, hold +8.1 ps, RTL equivalence, DRC, LVS),
-and of the project's checks insertion came out 1.0 ps over the 350 ps limit
-(skew 78.1 ps) and 133 of 325 trunk nets fail the clock-layer report. The
-design as built at this commit has had no full run of one commit.
+The design is not signed off, and release 1.0 has not been made. Clean run L
+ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
+commit 5196dfe with an empty build folder (runs/clean_run.rst, section 6).
+Every stage was built in that run, and the figures below come from it.
+`signoff run` gave SIGNOFF FAIL: 28 groups passed, and the faults group was
+in error because the L5 fault, which reruns the repair stage, was stopped at
+its 60-minute time-out (21 of 22 faults caught). Of the project's checks,
+every one passed except the clock-layer report (139 of 341 trunk nets, on the
+pending list). Clock skew and insertion now pass (73.2 ps and 345.4 ps at
+SS), since the repair stage trims each clock balance buffer to the fastest
+cell that keeps the earliest sinks at the balance floor (runs/clean_run.rst,
+section 5).
 
-Open: the clock-layer rule (119 of 292 trunk nets of run G fail once the
-`clk_reg` trunk is counted; three attempts recorded), a clean run of one
-commit, the cell count (66% over the first estimate at 512 tenants), and the
-items of Known weaknesses. The RTL is frozen at commit 842c881 (section RTL
-freeze below).
+Commit 61d166b runs the L5 fault on eight threads with every time-out
+doubled, copies the hand-off views of run L into views/ and holds them equal
+to the rebuilt ones with `[[rebuilt]]`. No sign-off run has been made at
+that commit: a `make signoff` on it, with run L's build folder copied, was
+stopped in the views because it could not end in the time left.
 
-The figures below come from run G: stages up to detailed routing built at
-commit 253d821 (the second full pass, runs/full_pass_2.rst), the repair
-stage, the finishing stage and the GDS at commit ab7adda, and `signoff run
--j 8 --record` and the project's checks at 6db16a4, unless another run is
-named.
+Open: the clock-layer rule (139 of 341 trunk nets of run L, three attempts
+recorded, on the pending list), the faults group with the L5 fault's longer
+time-out, a sign-off run with the `[[rebuilt]]` views, release 1.0 with its
+`--release` verdict, the cell count (66% over the first estimate at 512
+tenants), and the items of Known weaknesses. The RTL is frozen at commit
+842c881 (section RTL freeze below).
+
+The figures below come from clean run L at commit 5196dfe, unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Grant rate with at least eight eligible tenants | 1.0 | 1.0 | sign-off bench |
-| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | sign-off bench |
-| Bench runs | all pass | 15 of 15 items | sign-off bench |
-| Coverage of lines and branches | 90% | 98.0% of lines, 97.0% of branches | sign-off coverage |
-| Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | sign-off mutants |
+| Grant rate with at least eight eligible tenants | 1.0 | 1.0 | sign-off bench, run L |
+| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | sign-off bench, run L |
+| Bench runs | all pass | 15 of 15 items | sign-off bench, run L |
+| Coverage of lines and branches | 90% | 98.0% of lines, 97.0% of branches | sign-off coverage, run L |
+| Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | sign-off mutants, run L |
 | Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2` with the tests of commit 6af9228; tests/proofs/run.py |
-| Gates whose inputs are all tied | none | 0 in the synthesized netlist of run H (67,684 cells, 9 scan-output placeholders) | scripts/tied_gates.py |
-| Review fixes removed one at a time | each caught | 19 of 19 faults | sign-off faults, doc/design_review.rst |
-| Setup, func, SS / TT / FF | 0 ps | +3.7 / +221.4 / +289.5 ps | sign-off slack |
-| Hold, func, SS / TT / FF | 0 ps | +26.3 / +18.0 / +7.7 ps | sign-off slack |
-| Setup, shift, SS / TT / FF | 0 ps | +981.6 / +1,074.8 / +1,116.9 ps | sign-off slack |
-| Hold, shift, SS / TT / FF | 0 ps | +26.3 / +18.0 / +7.7 ps | sign-off slack |
-| Data transition | 120 ps | no pin over at SS, TT or FF | sign-off electrical |
-| Ports behind a buffer | every port | pass | sign-off electrical |
-| Clock transition, port skew | as limited | pass | sign-off clocks |
-| Clock skew at every sink, SRAM pins included | 80 ps | 66.2 ps | scripts/clock_skew.tcl, extracted |
-| Clock insertion at every sink | 350 ps | 343.2 ps | scripts/clock_skew.tcl, extracted |
-| Clock trunks on M6 and M7, routed | no length below M6 | 116 of 286 `clk_core` trunk nets leave M6 and M7; 119 of 292 with `clk_reg` | scripts/clock_layers.tcl |
-| Clock trunks on M6 and M7, route guides | no run below M6 | 247 of 247 pass | scripts/clock_layers.tcl, guides |
-| Static IR drop, VDD / VSS | 2% | 1.196% / 0.994% | sign-off ir |
-| SLVT share | at most 35% | 25.5% of instances | scripts/slvt_share.py |
-| Routing | no violation | pass, 0 violations after the detailed route and each repair pass | sign-off routing |
-| DRC | clean | pass | sign-off drc |
-| LVS | clean | pass | sign-off lvs |
-| Scan chains | 8 + 1, within one flop | 747 (x4), 746 (x4), 85; flush passes | scripts/scan_flush |
-| No unknown control output after reset | none | RTL, synthesized and final netlists pass | scripts/reset_xcheck |
-| Pick stage logic depth, RVT, slow corner | within the cycle budget | +132.6 ps at 1,024 tenants | scripts/pick_timing, runs/review_faults.rst |
+| Gates whose inputs are all tied | none | 0 in the synthesized and final netlists | scripts/tied_gates.py, run L |
+| Review fixes removed one at a time | each caught | 21 of 22 caught, L5 stopped at its time-out | sign-off faults, run L |
+| Setup, func, SS / TT / FF | 0 ps | +10.1 / +219.2 / +297.4 ps | sign-off slack, run L |
+| Hold, func, SS / TT / FF | 0 ps | +19.4 / +13.9 / +8.0 ps | sign-off slack, run L |
+| Setup, shift, SS / TT / FF | 0 ps | +1,004.1 / +1,089.6 / +1,128.3 ps | sign-off slack, run L |
+| Hold, shift, SS / TT / FF | 0 ps | +19.4 / +13.9 / +8.0 ps | sign-off slack, run L |
+| Data transition | 120 ps | no pin over at SS, TT or FF (worst 108 ps) | sign-off electrical, run L |
+| Ports behind a buffer | every port | pass | sign-off electrical, run L |
+| Clock transition, port skew | 60 ps, 62.5 ps | 44.9 ps, 26.1 ps | sign-off clocks, run L |
+| Clock skew at every sink, SRAM pins included, SS | 80 ps | 73.2 ps | scripts/clock_skew.tcl, extracted, run L |
+| Clock insertion at every sink, SS | 350 ps | 345.4 ps | scripts/clock_skew.tcl, extracted, run L |
+| Clock trunks on M6 and M7, routed | no length below M6 | 139 of 341 trunk nets of both clocks leave M6 and M7 (1.05 um median, 5.52 um at most) | scripts/clock_layers.tcl, run L |
+| Clock trunks on M6 and M7, route guides | no run below M6 | 251 of 251 pass | scripts/clock_layers.tcl, guides, run L |
+| Static IR drop, VDD / VSS | 2% | 1.195% / 0.994% | sign-off ir, run L |
+| SLVT share | at most 35% | 25.7% of instances | scripts/slvt_share.py, run L |
+| Routing | no violation | pass, 0 violations after the detailed route and each repair pass | sign-off routing, run L |
+| DRC | clean | pass | sign-off drc, run L |
+| LVS | clean | pass | sign-off lvs, run L |
+| Scan chains | 8 + 1, within one flop | 747 (x2), 746 (x6), 85; flush passes | scripts/scan_flush, run L |
+| No unknown control output after reset | none | RTL, synthesized and final netlists pass | scripts/reset_xcheck, run L |
+| Pick stage logic depth, RVT, slow corner | within the cycle budget | +132.6 ps at 1,024 tenants | scripts/pick_timing, run L |
+| Timing models against the block | within 1.0 ps | 228 of 228 items at SS and at FF | make views-check, run L |
 | Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
-| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,574 | sign-off size |
-| Cells, placed / routed and repaired | plan about 49,000 | 74,219 / 81,280 | stage reports |
-| Starting utilization | 52% | 51.7% | floorplan stage |
-| Region density placed (west, centre, east) | at most 60% at start | 58.3%, 55.0%, 58.9% | placement stage, runs/full_pass_2.rst |
-| Utilization, repaired | n/a | 61.71% | repair stage |
-| Power at the workload | n/a | 57.45 mW | sign-off power |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | runs/repair_repeat.rst |
+| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,609 | sign-off size, run L |
+| Cells, placed and repaired | plan about 49,000 | 80,263 | views netlist, run L |
+| Die area, aspect ratio | 20,612 to 20,613 um2, 1.99 to 2.01 | 20,612.6 um2, 2.0 | sign-off goals, run L |
+| Utilization, repaired | n/a | 61.41% | repair stage, run L |
+| Power at the workload | n/a | 57.47 mW | sign-off power, run L |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 28 groups passed, faults in error (L5 time-out) | run L |
 
-In run G, closed were the specification, the interface, the review table
-with a fault for every high and medium finding (19 of 19 caught), the
-reference model, the RTL, the bench, coverage and mutants, constraints for
-both modes, synthesis, the floorplan, placement, the clock trunk and tree,
-routing without violation, the GDS, and every group of `signoff run`. Of the
-project's checks, clock skew and insertion, SLVT share, the scan flush, the
-four-state reset check on every netlist, the trunk guides, the pick timing
-and the floorplan passed there. Since run G, synthesis leaves no gate whose
-inputs are all tied (check on the synthesized and final netlists), the
-silent mutants of the second draw are proved equivalent in `make test`, and
-`make views` builds the hand-off views.
+The last SIGNOFF PASS was run G of runs/repair_repeat.rst (29 groups
+passed), a repair stage rerun on the routed stage of an older commit. Since
+run G, synthesis leaves no gate whose inputs are all tied, the silent mutants
+of the second draw are proved equivalent in `make test`, `make views` builds
+the hand-off views, and the repair stage pads the cells it adds and trims the
+clock balance buffers.
 
 ## RTL freeze
 
@@ -126,7 +116,8 @@ floorplan stage derives it:
 
 ## Known weaknesses
 
-- Clock trunk layers fail the specification's rule. In run G, 116 of 286 `clk_core` trunk
+- Clock trunk layers fail the specification's rule: 139 of 341 trunk nets of both clocks in
+  run L (1.05 um median, 5.52 um at most). In run G, 116 of 286 `clk_core` trunk
   nets kept wire below M6 beyond the via stack allowance (1.1 um at the median, 5.8 um at most),
   and 3 of 6 `clk_reg` trunk nets, which the report left out until the review of the trunk
   route (doc/design_review.rst, T5); the guides of both clocks are now lifted, and all 251
@@ -137,15 +128,16 @@ floorplan stage derives it:
   alone, with M2 to M5 blocked outside a window at each pin, which left 37 of 245 failing on
   the trunks alone and slowed the signal route after it about 37 times, so it was taken out
   again (runs/trunk_route.rst).
-- No full `make signoff` of one commit has passed since the routed stage of run G was built.
-  Run H stopped in the repair stage on DRT-1231. Routing again after it stalled at the same
-  527 violations, which clustered round the cells that the pass had changed. The repair stage
-  now pads new and resized cells by a site on each side, which routed every pass clean in a
-  repeat of the stage (run H5). That repeat leaves insertion 1.0 ps over the limit, with 74
-  delay buffers from the clock balance where run G had 39 (runs/clean_run.rst).
-- The routed stage of the netlist with constants propagated reads -41.2 ps of setup before
-  the repair stage, against -23.6 ps in run G, and the clock balance places 74 delay buffers
-  against 39.
+- No `make signoff` of one commit has passed since run G. Clean run L (commit 5196dfe) built
+  every stage and passed every sign-off group but the faults, whose L5 fault reruns the
+  repair stage and was stopped at its 60-minute time-out, because the stage's first pass
+  found a pin without access point (`u_reg_block/g_counter[0].count[13]`, pin SE, DRT-1231)
+  and routed the whole block afresh. The same pin stopped the first pass of run L's own
+  repair stage. The cause of the missing access point after that pass is not found yet, and
+  the fresh route is most of the repair stage's 71 minutes in run L.
+- The routed stage of the netlist with constants propagated reads -30.2 ps of setup and
+  -22.6 ps of hold before the repair stage in run L, against -23.6 ps and -4.9 ps in run G,
+  and the clock balance places 90 delay buffers against 39.
 - A bank hold can cost a pick slot while eight or more tenants are eligible (specification,
   section 12.2), so the grant rate of 1.0 is measured on the workload, not guaranteed in
   every cycle.
@@ -154,8 +146,8 @@ floorplan stage derives it:
   tests/proofs/run.py proves; it also proves the bank init-guard mutant, which the sign-off's
   own proof decides only on some runs.
 - The faults run is not part of `make test`. It runs in `make signoff`, where the B3 fault
-  reruns the global-route stage, the L5 fault the repair stage (about 40 minutes on four
-  threads) and the R4 fault the floorplan stages.
+  reruns the global-route stage, the L5 fault the repair stage (now on eight
+  threads, since on four it ran past its 60-minute time-out in run L) and the R4 fault the floorplan stages.
 - Sign-off's DRC ran on 47 of the die's 231 windows, as the tool draws them. The other windows
   have not been checked.
 - The repair stage sees the nets that it changes without wires, and `repair_design` judges a
@@ -165,12 +157,11 @@ floorplan stage derives it:
 - The RTL carries the 10-bit tenant numbers of 1,024 tenants. At 512 tenants the top bit is
   0, and synthesis now propagates that constant across the units (62 gates with tied inputs
   alone before); `scripts/tied_gates.py` checks the synthesized and final netlists.
-- The hand-off views in views/ were built from run G's final database and the integration
-  notes give run G's figures. `make signoff` builds the views and checks the timing models,
-  but the committed copies are not held equal to the rebuilt ones until they are refreshed
-  from a signed-off build.
-- The repair stage's clock balance leaves the west tap and the west register tree root
-  undelayed, since the west SRAM clock pins below them are near the insertion goal.
+- The hand-off views in views/ come from run L's final database and are held equal to the
+  rebuilt ones by `[[rebuilt]]`, which no sign-off run has judged yet. The integration notes
+  still give run G's figures where they name run G.
+- Insertion at SS is 345.4 ps against the 350 ps limit in run L. The trim of the balance
+  buffers gained it (run H5 read 351.0 ps), and 4.6 ps is all the margin left.
 
 ## Test command
 
