@@ -269,3 +269,99 @@ Neither the doubled time-outs nor the ``[[rebuilt]]`` entries therefore have
 a sign-off run. runs/layout_run_l.png shows the final design of run L,
 runs/run_l_route.png its routing and runs/run_l_congestion.png the congestion
 map of its global route.
+
+7. Clean run M, commit 370e735
+==============================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a fresh clone of
+commit 370e735 with an empty build folder, on a machine that had replaced the
+one of run L. The flow's inputs at 370e735 have the same content as at
+5196dfe, where run L was built: the commits between them changed only the
+sign-off configuration, the committed views and the records. The stage
+figures are given in the following table (slow corner for setup, fast corner
+for hold).
+
+==============================  ==========  ==========  ==========  ===========  ==========
+Stage                           WNS (ps)    TNS (ps)    Hold (ps)   Utilization  Cell area
+==============================  ==========  ==========  ==========  ===========  ==========
+Placed                          -2.7        -3.6        +0.2        57.88%       8,851.6
+Clock tree                      -12.0       -39.2       -0.9        59.69%       9,200.6
+Global route                    +1.6        0.0         +3.9        61.16%       9,484.3
+Detailed route, extracted       -24.8       -283.9      +0.4        61.16%       9,484.3
+Repair stage, three passes      -16.4       -104.9      +7.8        61.39%       9,528.9
+==============================  ==========  ==========  ==========  ===========  ==========
+
+Up to the placed stage run M equals run L figure for figure. From the clock
+tree on they differ: TNS -39.2 ps against -39.4 ps after the tree, and at
+global route +1.6 ps of setup and +3.9 ps of hold against -4.2 ps and
+-15.8 ps. The global route had no overflow, and the detailed route ended with
+0 violations.
+
+The repair stage took 180 minutes, beside probes D and N. Its first pass
+changed 550 cells and stopped on the same pin without access point as run L
+(section 7.2), and the block was routed afresh with 0 violations; passes 2
+and 3 changed 252 and 62 cells and routed clean. After the third pass setup
+is 16.4 ps short at SS (TNS -104.9 ps), where run L's third pass ended at
++10.1 ps. The five failing endpoints all lie in bank 4's third pipeline
+stage::
+
+    g_bank[4].u_bank/b3_guar$_DFF_P_/D      1478.95  1495.31  -16.36 (VIOLATED)
+    g_bank[4].u_bank/b3_word[36]$_DFF_P_/D  1466.58  1481.33  -14.75 (VIOLATED)
+    g_bank[4].u_bank/b3_word[24]$_DFF_P_/D  1461.98  1474.87  -12.89 (VIOLATED)
+    g_bank[4].u_bank/b3_word[27]$_DFF_P_/D  1472.54  1483.10  -10.56 (VIOLATED)
+    g_bank[4].u_bank/b3_word[26]$_DFF_P_/D  1473.67  1483.82  -10.15 (VIOLATED)
+
+Run L's worst path at SS also ended in the third stage of a bank
+(``g_bank[3].u_bank/b3_guar``, +10.1 ps), so these paths hold the least
+margin in both runs, and the fresh route of the first pass decides on which
+side of zero they end. Hold kept its margin (+7.8 ps). The sign-off run of
+run M was still running when this record was written; its verdict is
+recorded below once it ends.
+
+7.1 Repeatability on one machine (probe D)
+------------------------------------------
+
+Probe D ran the two clock stages again on this machine, from run M's placed
+database, with eight threads as in run M. The clock-tree stage's database
+equalled run M's byte for byte, and the finishing clock stage's reports
+(setup, hold, transition and skew reports and the stage summary) equalled run
+M's line for line; its database differed in a few bytes. The flow therefore
+repeats on one machine at a fixed thread count, and the difference between runs
+L and M arose between the two machines, at the latest in the clock stages,
+whose figures are the first that differ (run L's clock-tree database is gone
+with its machine). Its cause inside the tool was not looked for. A committed view that is built
+from a routed database, such as the clock summary, is therefore equal to a
+rebuilt one only where both come from the same machine.
+
+7.2 Narrow retry after a pin without access point (probe N)
+-----------------------------------------------------------
+
+Run M's repair stage stopped its first incremental route on the same pin as
+run L's, ``u_reg_block/g_counter[0].count[13]``, pin SE (DRT-1231), although
+the netlist that it repaired differed from run L's; the stage then routed the
+block afresh, as the flow prescribes. The flop was neither new, resized nor
+moved in that pass. Probe N ran the repair stage on run M's routed database
+with one change: on DRT-1231 only the wires of the nets on the named cell are
+taken out (its clock leaf net, two data nets, its scan-enable leaf net and its
+output net) and the incremental route is run again, up to five times, before
+any fresh route. Probe N ran on six threads beside run M.
+
+The retry routed clean at once (0 violations, 29 minutes), and passes 2 and
+3 routed clean without another pin without access point. Timing came out
+worse than with the fresh route, as given in the following table (slow
+corner for setup, fast corner for hold, extracted wires).
+
+============================  ===========================  ===========================
+Pass                          Probe N, narrow retry        Run M, fresh route
+============================  ===========================  ===========================
+1                             -60.5 / -1,259.7 / +3.9 ps   -43.3 / -1,158.0 / +3.9 ps
+2                             -30.1 / -601.6 / +7.6 ps     -23.7 / -360.4 / +7.8 ps
+3 (stage result)              -24.8 / -226.8 / +7.7 ps     -16.4 / -104.9 / +7.8 ps   
+============================  ===========================  ===========================
+
+Figures are setup WNS / setup TNS / hold WNS. Probe N's worst path after the
+third pass ends at ``g_bank[4].u_bank/b3_word[36]`` (-24.8 ps at SS). The
+narrow retry therefore removes the fresh route's cost but not the stage's
+dependence on it, and the flow keeps the fresh route. The cause of the
+missing access point, on a cell whose own placement did not change, was not
+looked for inside the router.

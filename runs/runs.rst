@@ -67,4 +67,11 @@ clean run L           global route    -4.2          -7.4        -15.8      0    
 clean run L           detailed route  -30.2         -468.6      -22.6      0         0      9,487            clean_run.rst
 clean run L           repair stage    +10.1         0.0         +8.0       0         0      9,533            clean_run.rst
 run L, sign-off       GDS             +10.1         0.0         +8.0       0         0      9,533            clean_run.rst
+clean run M           placed          -2.7          -3.6        +0.2       n/a       n/a    8,852            clean_run.rst
+clean run M           clock tree      -12.0         -39.2       -0.9       n/a       n/a    9,201            clean_run.rst
+repeat D, clock       clock tree      -12.0         -39.2       -0.9       n/a       n/a    9,201            clean_run.rst
+clean run M           global route    +1.6          0.0         +3.9       0         n/a    9,484            clean_run.rst
+clean run M           detailed route  -24.8         -283.9      +0.4       0         0      9,484            clean_run.rst
+probe N, retry        repair stage    -24.8         -226.8      +7.7       0         0      9,525            clean_run.rst
+clean run M           repair stage    -16.4         -104.9      +7.8       0         0      9,529            clean_run.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

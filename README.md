@@ -24,7 +24,20 @@ runs/run_l_congestion.png.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. Clean run L
+The design is not signed off, and release 1.0 has not been made.
+
+Clean run M ran the same `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
+fresh clone of commit 370e735, whose flow inputs equal those of run L, on a
+machine that had replaced run L's (runs/clean_run.rst, section 7). It equals
+run L up to placement and differs from the clock stages on, and its repair
+stage ends 16.4 ps short of setup at SS (TNS -104.9 ps, five endpoints in
+bank 4's third stage), with hold at +7.8 ps. The flow repeats on one machine
+at a fixed thread count (probe D, section 7.1), so the closure of run L does
+not carry over to another machine. The sign-off run of run M was still
+running at commit time. The table below therefore still gives run L's
+figures, which no later run has repeated.
+
+Clean run L
 ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
 commit 5196dfe with an empty build folder (runs/clean_run.rst, section 6).
 Every stage was built in that run, and the figures below come from it.
@@ -128,6 +141,14 @@ floorplan stage derives it:
   alone, with M2 to M5 blocked outside a window at each pin, which left 37 of 245 failing on
   the trunks alone and slowed the signal route after it about 37 times, so it was taken out
   again (runs/trunk_route.rst).
+- Setup closure rests on the route: with the same flow inputs, run L's repair stage ended at
+  +10.1 ps and run M's, on another machine, at -16.4 ps, both limited by the third pipeline
+  stage of a bank. The repair stage's fresh route after the pin without access point of its
+  first pass decides the outcome; a narrow retry of that pass (probe N) routed clean in 29
+  minutes but ended at -24.8 ps (runs/clean_run.rst, section 7.2).
+- The hand-off views in views/ come from run L, and a run on another machine builds
+  different ones (probe D), so the `[[rebuilt]]` entries hold only for a build on run L's
+  machine, which is gone.
 - No `make signoff` of one commit has passed since run G. Clean run L (commit 5196dfe) built
   every stage and passed every sign-off group but the faults, whose L5 fault reruns the
   repair stage and was stopped at its 60-minute time-out, because the stage's first pass
