@@ -311,6 +311,24 @@ stage::
     g_bank[4].u_bank/b3_word[27]$_DFF_P_/D  1472.54  1483.10  -10.56 (VIOLATED)
     g_bank[4].u_bank/b3_word[26]$_DFF_P_/D  1473.67  1483.82  -10.15 (VIOLATED)
 
+The worst path, read on the repair stage's database with its extracted
+wires (SS, functional constraints), starts at bank 4's rate-class index, runs
+through the rate-class table in the replenish unit and back, and ends at
+``b3_guar``. Of its 1,187 ps from the launch clock pin, 283 ps lie in seven
+repeaters on the way into the replenish unit and 107 ps in three on the way
+back. The launching flop is clocked at 308.3 ps and the capturing one at
+241.9 ps, so the clock costs 66.4 ps, of which clock reconvergence pessimism
+gives back 44.3 ps::
+
+    308.3  g_bank[4].u_bank/rc_index[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    439.4  g_bank[4].u_bank/_4339_/Y (INVx4_ASAP7_75t_SL)
+    722.1  u_replenish/wire2447/Y (BUFx4f_ASAP7_75t_SL), seventh repeater
+    978.1  u_replenish/_29902_/Y (OA21x2_ASAP7_75t_R)
+   1085.5  g_bank[4].u_bank/wire1906/Y (BUFx4f_ASAP7_75t_L), third repeater
+   1495.3  g_bank[4].u_bank/b3_guar$_DFF_P_/D, arrival
+   1478.9  required (capture clock 241.9 ps, uncertainty -35.0, CRPR +44.3,
+           setup -22.3), slack -16.4 ps
+
 Run L's worst path at SS also ended in the third stage of a bank
 (``g_bank[3].u_bank/b3_guar``, +10.1 ps), so these paths hold the least
 margin in both runs, and the fresh route of the first pass decides on which
