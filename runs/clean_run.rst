@@ -332,9 +332,10 @@ gives back 44.3 ps::
 Run L's worst path at SS also ended in the third stage of a bank
 (``g_bank[3].u_bank/b3_guar``, +10.1 ps), so these paths hold the least
 margin in both runs, and the fresh route of the first pass decides on which
-side of zero they end. Hold kept its margin (+7.8 ps). The sign-off run of
-run M was still running when this record was written; its verdict is
-recorded below once it ends.
+side of zero they end. Hold kept its margin (+7.8 ps). When this record was
+written, run M's ``make signoff`` was in its finishing stage and ``signoff
+run`` had not started; with setup short at the repair stage its timing
+group cannot pass, and no verdict of it is recorded.
 
 7.1 Repeatability on one machine (probe D)
 ------------------------------------------

@@ -33,8 +33,8 @@ run L up to placement and differs from the clock stages on, and its repair
 stage ends 16.4 ps short of setup at SS (TNS -104.9 ps, five endpoints in
 bank 4's third stage), with hold at +7.8 ps. The flow repeats on one machine
 at a fixed thread count (probe D, section 7.1), so the closure of run L does
-not carry over to another machine. The sign-off run of run M was still
-running at commit time. The table below therefore still gives run L's
+not carry over to another machine. Run M's `make signoff` was still in its
+finishing stage at commit time, before `signoff run`. The table below still gives run L's
 figures, which no later run has repeated.
 
 Clean run L
