@@ -42,6 +42,7 @@
       "+test=review_pick",
       "+test=review_share",
       "+test=review_hazards",
+      "+test=pick_order",
       "+test=directed"
     ]
   },

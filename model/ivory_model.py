@@ -395,23 +395,24 @@ class PickStages:
     def __init__(self, tenants=1024, pointers=None):
         self.tenants = tenants
         self.groups = tenants // GROUP_SIZE
-        self.last = list(pointers) if pointers else [tenants - 1, tenants - 1]
+        self.pointers = list(pointers) if pointers else [0, 0]
         self.pick: Optional[Pick] = None
         self.registered = tuple(StageOne(tuple(() for _ in range(self.groups)),
-                                         self.last[m] // GROUP_SIZE, ())
+                                         self.pointers[m] // GROUP_SIZE, ())
                                 for m in (GUARANTEED, SURPLUS))
 
+    # The pointer moves to the winner plus 1 at the edge that registers it
     def pointer(self, bitmap):
         if self.pick is not None and self.pick.guaranteed == (bitmap == GUARANTEED):
-            return self.pick.tenant
-        return self.last[bitmap]
+            return (self.pick.tenant + 1) % self.tenants
+        return self.pointers[bitmap]
 
     def usable(self, tenant, held):
         winner = self.pick.tenant if self.pick is not None else None
         return tenant != winner and tenant % BANKS not in held
 
     # The first two usable tenants of every group in index order, and the
-    # pointer group's usable tenants above the pointer
+    # pointer group's usable tenants at or above the pointer
     def stage_one(self, bitmaps, held):
         result = []
         for bitmap in (GUARANTEED, SURPLUS):
@@ -425,7 +426,7 @@ class PickStages:
                 group = tenant // GROUP_SIZE
                 if len(candidates[group]) < 2:
                     candidates[group].append(tenant)
-                if group == head_group and tenant > pointer:
+                if group == head_group and tenant >= pointer:
                     head.append(tenant)
             result.append(StageOne(tuple(tuple(found) for found in candidates), head_group,
                                    tuple(head)))
@@ -459,7 +460,8 @@ class PickStages:
         guaranteed, surplus = self.stage_two(held)
 
         if self.pick is not None:
-            self.last[GUARANTEED if self.pick.guaranteed else SURPLUS] = self.pick.tenant
+            bitmap = GUARANTEED if self.pick.guaranteed else SURPLUS
+            self.pointers[bitmap] = self.pointer(bitmap)
 
         if allow and guaranteed is not None:
             self.pick = Pick(guaranteed, True)

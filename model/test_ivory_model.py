@@ -343,11 +343,20 @@ class TestPickStages(unittest.TestCase):
         stages.step(bitmaps)
         self.assertEqual(stages.step(bitmaps), Pick(300, True))
 
-    def test_round_robin_from_last_winner(self):
-        stages = PickStages(512, pointers=(0, 70))
+    def test_round_robin_from_pointer(self):
+        stages = PickStages(512, pointers=(0, 71))
         bitmaps = surplus_bits(3, 69, 71, 200)
         stages.step(bitmaps)
         self.assertEqual(stages.step(bitmaps), Pick(71, False))
+
+    def test_pointer_moves_to_winner_plus_1(self):
+        stages = PickStages(512)
+        bitmaps = surplus_bits(40, 41)
+        stages.step(bitmaps)
+        stages.step(bitmaps)
+        self.assertEqual(stages.pointers, [0, 0])
+        stages.step(surplus_bits(41))
+        self.assertEqual(stages.pointers, [0, 41])
 
     def test_winner_replaced_by_second(self):
         stages = PickStages(512)
@@ -361,7 +370,7 @@ class TestPickStages(unittest.TestCase):
         self.assertEqual(stages.step(surplus_bits(0, 1), held={0}), Pick(1, False))
 
     def test_third_tenant_waits_when_both_candidates_are_removed(self):
-        stages = PickStages(512)
+        stages = PickStages(512, pointers=(0, 100))
         bitmaps = surplus_bits(0, 1, 2)
         stages.step(bitmaps)
         self.assertEqual(stages.step(bitmaps), Pick(0, False))
@@ -379,6 +388,41 @@ class TestPickStages(unittest.TestCase):
         bitmaps = surplus_bits(33, 34, 39, 90)
         stages.step(bitmaps)
         self.assertEqual(stages.step(bitmaps, held={7}), Pick(90, False))
+
+    # Winner 223 moves the pointer to 224, so P1 keeps all of group 7 at or
+    # above it, and P2 finds 251 past the winner 227 and held bank 7
+    def test_pointer_after_the_last_tenant_of_a_group(self):
+        for later in ((261,), ()):
+            stages = PickStages(512)
+            bitmaps = surplus_bits(223, 227, 231, 251, *later)
+            stages.step(bitmaps)
+            self.assertEqual(stages.step(bitmaps), Pick(223, False))
+            self.assertEqual(stages.step(bitmaps), Pick(227, False))
+            self.assertEqual(stages.step(surplus_bits(227, 231, 251, *later), held={7}),
+                             Pick(251, False))
+
+    # Winner TENANTS - 1 wraps the pointer to 0, which searches all of group 0
+    def test_pointer_wraps_after_the_last_tenant(self):
+        for tenants in (512, 1024):
+            for later in ((37,), ()):
+                stages = PickStages(tenants, pointers=(0, 300))
+                bitmaps = surplus_bits(3, 7, 27, tenants - 1, *later)
+                stages.step(bitmaps)
+                self.assertEqual(stages.step(bitmaps), Pick(tenants - 1, False))
+                self.assertEqual(stages.step(bitmaps), Pick(3, False))
+                self.assertEqual(stages.pointers, [0, 0])
+                self.assertEqual(stages.step(surplus_bits(3, 7, 27, *later), held={7}),
+                                 Pick(27, False))
+
+    # Both pointers reset to 0, so tenant 0 comes first and the whole of
+    # group 0 stands in P1 for the second pick
+    def test_first_picks_after_reset(self):
+        stages = PickStages(512)
+        self.assertEqual(stages.pointers, [0, 0])
+        bitmaps = surplus_bits(0, 1, 2, 37)
+        stages.step(bitmaps)
+        self.assertEqual(stages.step(bitmaps), Pick(0, False))
+        self.assertEqual(stages.step(bitmaps, held={1}), Pick(2, False))
 
     def test_nothing_picked_while_not_allowed(self):
         stages = PickStages(512)
@@ -436,6 +480,43 @@ class TestTimeline(unittest.TestCase):
                                            (300, 10, 3), (316, 0, 0)])
         self.assertEqual(timed_grants(results), [(11, 36, 10), (31, 44, 10), (32, 292, 32),
                                                  (36, 300, 10), (38, 292, 18)])
+
+    # Port order of the testbench's pick_order run: six guaranteed blockers
+    # keep the surplus pick waiting until edge 18, and the 0-byte enqueue of
+    # a tenant in the winner's bank holds that bank in the cycle after
+    def test_pick_order_run(self):
+        blockers = (4, 6, 12, 14, 20, 17)
+        cases = (
+            ([(1, 21), (2, 22), (37, 23), (0, 20)], 9, 17,
+             [(23, 0, 20), (24, 2, 22), (25, 37, 23), (26, 1, 21)]),
+            ([(227, 20), (231, 21), (251, 22), (261, 23), (223, 24)], 7, 18,
+             [(23, 223, 24), (24, 227, 20), (25, 251, 22), (26, 261, 23), (27, 231, 21)]),
+            ([(3, 20), (7, 21), (27, 22), (37, 23), ("last", 24)], 15, 18,
+             [(23, "last", 24), (24, 3, 20), (25, 27, 22), (26, 37, 23), (27, 7, 21)]),
+            ([(227, 20), (231, 21), (251, 22), (223, 24)], 7, 18,
+             [(23, 223, 24), (24, 227, 20), (25, 251, 22), (27, 231, 21)]),
+            ([(3, 20), (7, 21), (27, 22), ("last", 24)], 15, 18,
+             [(23, "last", 24), (24, 3, 20), (25, 27, 22), (27, 7, 21)]),
+        )
+        for tenants in (512, 1024):
+            scheduler = Scheduler(tenants)
+            for tenant in blockers:
+                guaranteed_only(scheduler, tenant, 60000)
+            pointers = None
+            for surplus, held, hold_edge, expected in cases:
+                name = lambda tenant: tenants - 1 if tenant == "last" else tenant
+                enqueues = [(tenant, 4106 + i, 0) for i, tenant in enumerate(blockers)]
+                enqueues += [(name(tenant), size, 0) for tenant, size in surplus]
+                last = len(enqueues) - 1
+                enqueues[last] = (*enqueues[last][:2], hold_edge - last - 1)
+                enqueues.append((held, 0, 0))
+                timeline = Timeline(scheduler, pointers)
+                results = timed_grants(timeline.run(enqueues))
+                pointers = timeline.stages.pointers
+                wanted = [(11 + i, tenant, 4096) for i, tenant in enumerate(blockers)]
+                wanted += [(17 + i, tenant, 10 + i) for i, tenant in enumerate(blockers)]
+                wanted += [(edge, name(tenant), size) for edge, tenant, size in expected]
+                self.assertEqual(results, sorted(wanted))
 
     def test_outcome_does_not_depend_on_the_pointers(self):
         enqueues = [(36, 10, 19), (44, 10, 0), (292, 50, 0), (300, 10, 3), (316, 0, 0)]

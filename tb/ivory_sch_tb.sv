@@ -176,6 +176,7 @@ module ivory_sch_tb;
   `include "tb_run_resets.svh"
   `include "tb_run_registers.svh"
   `include "tb_run_review.svh"
+  `include "tb_run_pick_order.svh"
   `include "tb_run_directed.svh"
 
   // ---------------------------------------------------------------------------
@@ -212,6 +213,7 @@ module ivory_sch_tb;
       "review_pick":    run_review_pick();
       "review_share":   run_review_share();
       "review_hazards": run_review_hazards();
+      "pick_order":     run_pick_order();
       "directed":       run_directed();
       default:          fail($sformatf("unknown run '%s'", test_name));
     endcase
