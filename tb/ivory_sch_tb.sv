@@ -173,6 +173,7 @@ module ivory_sch_tb;
   `include "tb_register_port.svh"
   `include "tb_checks.svh"
   `include "tb_run_traffic.svh"
+  `include "tb_run_one_bank.svh"
   `include "tb_run_resets.svh"
   `include "tb_run_registers.svh"
   `include "tb_run_review.svh"

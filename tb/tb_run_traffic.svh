@@ -73,6 +73,8 @@
   task automatic run_workload;
     int     tenants [$];
     real    rate;
+    real    loaded_rate;
+    real    enqueued_rate;
     longint enqueues;
     longint grants;
 
@@ -116,7 +118,6 @@
       rate = real'(rate_grants) / real'(rate_cycles);
       note($sformatf("%0d grants in %0d cycles with eight or more eligible tenants",
                      rate_grants, rate_cycles));
-      $display("FIGURE grant_rate %0.4f", rate);
       if (rate_grants != rate_cycles) begin
         fail($sformatf("grant rate %0.4f below 1.0", rate));
       end
@@ -124,6 +125,16 @@
 
     wait_drained(40000);
     check_drained_state(tenants, "workload");
+
+    // The figure is the lowest rate of the three. The one-bank rates are held
+    // to the goal by the sign-off limits alone, so they do not fail the run.
+    one_bank_phases(loaded_rate, enqueued_rate);
+    note($sformatf("grant rate, workload                   %0.4f", rate));
+    note($sformatf("grant rate, one bank, backlog loaded   %0.4f", loaded_rate));
+    note($sformatf("grant rate, one bank, enqueues running %0.4f", enqueued_rate));
+    if (loaded_rate < rate) rate = loaded_rate;
+    if (enqueued_rate < rate) rate = enqueued_rate;
+    $display("FIGURE grant_rate %0.4f", rate);
   endtask
 
   // ---------------------------------------------------------------------------
