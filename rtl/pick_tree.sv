@@ -69,12 +69,15 @@ module pick_tree #(
   // Round-robin pointers
   // ---------------------------------------------------------------------------
 
-  // Each pointer holds the last tenant picked from its bitmap, and the search
-  // starts one above it. The winner register bypasses the pointer in the
-  // cycle after a pick, because the pointer itself loads one edge later.
+  // Each bitmap keeps the last tenant picked from it, and its pointer is that
+  // tenant plus 1. The winner register bypasses the stored tenant in the cycle
+  // after a pick, because the store itself loads one edge later. The plus 1 is
+  // not added on this path. A last tenant at index 31 of its group moves the
+  // pointer to index 0 of the next group, which is selected from the decoded
+  // group instead.
   logic [MAPS-1:0]      last_clock;
   logic [MAPS-1:0][9:0] last_winner;
-  logic [MAPS-1:0][9:0] pointer;
+  logic [MAPS-1:0][9:0] last_tenant;
 
   for (genvar map = 0; map < MAPS; map++) begin : g_pointer
     clock_gate u_last_gate (
@@ -93,7 +96,24 @@ module pick_tree #(
       end
     end
 
-    assign pointer[map] = winner_map[map] ? pick_tenant : last_winner[map];
+    assign last_tenant[map] = winner_map[map] ? pick_tenant : last_winner[map];
+  end
+
+  // Pointer group and index
+  logic [MAPS-1:0]             group_end;
+  logic [MAPS-1:0][4:0]        pointer_group;
+  logic [MAPS-1:0][GROUPS-1:0] last_group_hit;
+  logic [MAPS-1:0][GROUPS-1:0] pointer_group_hit;
+
+  for (genvar map = 0; map < MAPS; map++) begin : g_pointer_group
+    assign group_end[map]     = &last_tenant[map][4:0];
+    assign pointer_group[map] = group_end[map] ? 5'((32'(last_tenant[map][9:5]) + 1) % GROUPS) : last_tenant[map][9:5];
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_hit
+      assign last_group_hit[map][group]    = (last_tenant[map][9:5] == 5'(group));
+      assign pointer_group_hit[map][group] = group_end[map] ? last_group_hit[map][(group+GROUPS-1)%GROUPS]
+                                                            : last_group_hit[map][group];
+    end
   end
 
   // ===========================================================================
@@ -141,7 +161,7 @@ module pick_tree #(
   // Pointer group
   // ---------------------------------------------------------------------------
 
-  // The pointer group's tenants above the pointer go to P2 as a bit vector,
+  // The pointer group's tenants at or above the pointer go to P2 as a bit vector,
   // where they are searched once the P2 masks are known. The bits are taken
   // before the P1 mask, which is then applied to these 32 bits alone.
   logic [MAPS-1:0][GROUP_SIZE-1:0][GROUPS-1:0] head_terms;
@@ -156,14 +176,14 @@ module pick_tree #(
 
     assign map_bits = (map == GUAR) ? guar_bits : surp_bits;
 
-    assign head_group[map]        = pointer[map][9:5];
-    assign above_pointer[map]     = 32'hFFFF_FFFE << pointer[map][4:0];
-    assign later_groups[map]      = GROUPS'(32'hFFFF_FFFE << pointer[map][9:5]);
-    assign head_winner_group[map] = pick_valid & (pick_tenant[9:5] == pointer[map][9:5]);
+    assign head_group[map]        = pointer_group[map];
+    assign above_pointer[map]     = group_end[map] ? 32'hFFFF_FFFF : 32'hFFFF_FFFE << last_tenant[map][4:0];
+    assign later_groups[map]      = GROUPS'(32'hFFFF_FFFE << pointer_group[map]);
+    assign head_winner_group[map] = |(winner_group & pointer_group_hit[map]);
 
     for (genvar index = 0; index < GROUP_SIZE; index++) begin : g_head_index
       for (genvar group = 0; group < GROUPS; group++) begin : g_head_group
-        assign head_terms[map][index][group] = map_bits[group*GROUP_SIZE+index] & (pointer[map][9:5] == 5'(group));
+        assign head_terms[map][index][group] = map_bits[group*GROUP_SIZE+index] & pointer_group_hit[map][group];
       end
 
       assign head_bits[map][index] = (|head_terms[map][index])

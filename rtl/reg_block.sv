@@ -87,22 +87,29 @@ module reg_block
   // Crossing from the register clock
   // ---------------------------------------------------------------------------
 
+  // The handshake side of this unit lives through a core reset alone, so an
+  // acknowledge that has risen stays up until the bridge has taken it, and an
+  // access not yet acknowledged is performed once after the reset. Its flops
+  // are cleared by the register domain reset instead.
   logic req_sync;
   logic reg_alive;
+  logic both_reset;
+
+  sync_2ff u_reg_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (reg_domain_rst_n),
+    .q     (reg_alive)
+  );
 
   sync_2ff u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reg_alive),
     .d     (req_flag),
     .q     (req_sync)
   );
 
-  sync_2ff u_reg_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (reg_domain_rst_n),
-    .q     (reg_alive)
-  );
+  assign both_reset = ~rst_n & ~reg_alive;
 
   // Command copy
   // The held request is copied once under the synchronized flag, so a new
@@ -115,12 +122,13 @@ module reg_block
   logic [15:0]   cmd_addr;
   logic [31:0]   cmd_wdata;
 
-  assign capture = (state == IDLE) & req_sync & reg_alive;
+  assign capture = (state == IDLE) & req_sync & reg_alive & rst_n;
 
+  // Held data without reset, so the gate takes no reset term
   clock_gate u_cmd_gate (
     .clk     (clk),
     .enable  (capture),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (cmd_clk)
   );
@@ -181,7 +189,7 @@ module reg_block
 
   assign is_tenant_op = cmd_write ? tenant_write : tenant_read;
 
-  assign local_access = (state == DECODE) & ~is_tenant_op & reg_alive;
+  assign local_access = (state == DECODE) & ~is_tenant_op & reg_alive & rst_n;
   assign local_write  = local_access & cmd_write;
 
   // ---------------------------------------------------------------------------
@@ -193,12 +201,35 @@ module reg_block
   logic       urgent;
   logic       ack_q;
 
-  assign tn_done_ok = (state == TN_ISSUED) & reg_tn_done & reg_alive;
+  assign tn_done_ok = (state == TN_ISSUED) & reg_tn_done & reg_alive & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (both_reset) begin
       state <= IDLE;
       ack_q <= 1'b0;
+    end else if (!rst_n) begin
+      // Core reset alone
+      // An access not yet acknowledged starts again from its decode once the
+      // reset ends, and a raised acknowledge waits for the request to fall.
+      case (state)
+        IDLE: begin
+        end
+        DECODE,
+        TN_QUEUED,
+        TN_ISSUED: begin
+          state <= DECODE;
+        end
+        ACKED: begin
+          if (!req_sync) begin
+            state <= IDLE;
+            ack_q <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+          ack_q <= 1'b0;
+        end
+      endcase
     end else begin
       case (state)
         IDLE: begin
@@ -528,7 +559,8 @@ module reg_block
     end
   end
 
-  // Held for the register clock, so no reset
+  // Held for the register clock, so no reset and no reset term in its gate.
+  // It loads only at the edge at which the acknowledge rises.
   logic ack_data_load;
   logic ack_data_clk;
 
@@ -537,7 +569,7 @@ module reg_block
   clock_gate u_ack_data_gate (
     .clk     (clk),
     .enable  (ack_data_load),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (ack_data_clk)
   );
