@@ -92,10 +92,10 @@ It is low while the core domain is in reset and during the init sweep, and
 otherwise falls only when both entries of the ingress buffer are taken.
 Enqueues to banks that no grant occupies transfer at one per cycle.
 
-Each transfer is counted in ``ENQ_COUNT``. An enqueue of 0 bytes transfers and
-leaves the backlog as it is. With ``TENANTS`` below 1,024, an enqueue to a
-tenant ID of ``TENANTS`` or above transfers, is dropped, sets ``ERROR.range``
-and is counted in SAT_COUNT.
+Each transfer is counted in ``ENQ_COUNT``. An enqueue of 0 bytes transfers,
+takes its bank slot like any enqueue, and leaves the backlog as it is. With
+``TENANTS`` below 1,024, an enqueue to a tenant ID of ``TENANTS`` or above
+transfers, is dropped, sets ``ERROR.range`` and is counted in SAT_COUNT.
 
 2.2 Grant
 ---------
@@ -105,8 +105,9 @@ A grant transfers at a rising edge of ``clk_core`` at which ``grant_valid`` and
 ``grant_bytes`` are driven from registers. Once ``grant_valid`` is high, the
 three stay unchanged until the transfer, except that a core reset drops
 ``grant_valid``. Grants leave in the order of their picks. ``grant_ready`` may
-be held low for any time, and the block then stops picking once its grant queue
-is full.
+be held low for any time, and the block then stops picking once seven of the
+eight grant-queue entries are queued or claimed. A pick made in that cycle
+takes the eighth (specification, section 12.3).
 
 2.3 Register access
 -------------------
@@ -181,7 +182,7 @@ Address         Register           Type   Reset       Fields and side effect
                                                       selected tenant's word through its bank,
                                                       returns bits [31:0] and latches [63:32].
 0x020C          TENANT_WORD_HI     RO     0x00000000  bits [63:32] latched by the last read of
-                                                      TENANT_WORD_LO
+                                                      TENANT_WORD_LO that was not abandoned
 0x0210          TENANT_WEIGHT      WO     ..          sets ``weight`` to ``reg_wdata[4:0]``
 0x0214          TENANT_RATE_CLASS  WO     ..          sets ``rate_class`` to ``reg_wdata[4:0]``
 0x0218          TENANT_CREDIT      WO     ..          sets ``credit`` to ``reg_wdata[16:0]``,
@@ -347,7 +348,10 @@ Register access, first cycle after the core reset   Direct registers answer at o
                                                     the init sweep ends, and a tenant access
                                                     waits for the sweep.
 Register access during the register reset           ``reg_ack`` is low, and the access is
-                                                    abandoned and never acknowledged. A
+                                                    abandoned and never acknowledged. The
+                                                    core abandons it within three
+                                                    ``clk_core`` edges after the register
+                                                    domain reset is asserted. A
                                                     write that reached the core domain
                                                     before the abandon takes effect, and so
                                                     does an indirect operation already in

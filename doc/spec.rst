@@ -158,23 +158,23 @@ bitmaps, runs through one clock gate.
 ---------------
 
 The pick has two registered stages. Each bitmap has a rotating pointer, and
-after a pick from a bitmap its pointer moves to the winner plus 1, modulo
-``TENANTS``.
+at the edge that registers a winner, its bitmap's pointer moves to the winner
+plus 1, modulo ``TENANTS``. Both pointers reset to 0.
 
 P1
   reads the bitmap flops and masks the winner registered at the start of its
   cycle and the tenants of the banks held in its cycle (section 5.3). For each
   group of 32 tenants and each bitmap it registers the first and the second
   tenant left, in index order. For the group that holds the bitmap's pointer
-  it also registers every tenant left above the pointer, and it registers the
-  pointer values it used.
+  it also registers every tenant left at or above the pointer, and it
+  registers the pointer values it used.
 
 P2
   masks again the winner registered at the start of its cycle and the tenants
   of the banks held in its cycle. Each group then offers the first of its two
-  registered tenants that is left. P2 takes the first tenant left above the
-  pointer in the pointer's group, else the offer of the first group above that
-  group, else the offer of the first group from group 0. It takes the
+  registered tenants that is left. P2 takes the first tenant left at or above
+  the pointer in the pointer's group, else the offer of the first group above
+  that group, else the offer of the first group from group 0. It takes the
   guaranteed winner when there is one, else the surplus winner, and registers a
   valid flag, the winner's tenant and whether it is guaranteed.
 
@@ -280,16 +280,18 @@ taken.
 grant port. A grant result from B3 enters the queue at once, and grants leave
 in pick order. The queue counts free entries, from 8 at reset. A pick claims
 one entry, and an entry is released when its grant is taken at the port or
-dropped. A pick needs an entry that is neither queued nor claimed by a grant
-in flight, so the queue never overflows.
+dropped. A dropped grant releases its entry at the edge at which it would have
+entered the queue. A pick needs an entry that is neither queued nor claimed by
+a grant in flight, so the queue never overflows.
 
 7. Replenish
 ============
 
 The epoch timer counts ``clk_core`` cycles. Its length is EPOCH_LEN, and at
-each epoch start the sweep of each bank restarts at row 0. Each sweep visits
-rows 0 to ``ROWS`` - 1 once per epoch, in the slots that grants, enqueues and
-register accesses leave free, and adds the class increment to ``credit``.
+each epoch start the sweep of each bank restarts at row 0. The first epoch
+starts at the edge at which the init sweep ends. Each sweep visits rows 0 to
+``ROWS`` - 1 once per epoch, in the slots that grants, enqueues and register
+accesses leave free, and adds the class increment to ``credit``.
 
 The rate-class table has 32 entries, each a 16-bit increment and a 16-bit cap
 in bytes, held in flops behind clock gates. It has one read port per bank,
@@ -298,16 +300,19 @@ default epoch length, an increment of 1 byte per epoch is 12.5 Mb/s, and
 400 Gb/s takes 32,000 bytes per epoch. With the table at its reset value no
 tenant receives credit, so all traffic is surplus until the table is written.
 
-A pace counter shared by the banks advances ``ROWS`` times per epoch. Each cycle
-it adds ``ROWS`` to an accumulator, and when the accumulator reaches EPOCH_LEN
-it subtracts EPOCH_LEN and advances the pace row by one. Both restart at 0 at
-each epoch start. A bank's sweep is
-urgent while its pass is not done and the pace row exceeds its sweep row by
-more than 2. A pass that has not ended when the next epoch starts counts one
-overrun in OVERRUN_COUNT, stays urgent until it ends, and is followed at once
-by the next pass from row 0. A pass that crosses more than one epoch start
-counts one overrun at each, and the missed restarts collapse into one. The
-lower limit of EPOCH_LEN is derived in section 12.5.
+A pace counter shared by the banks advances ``ROWS`` times per epoch. Each
+cycle it adds ``ROWS`` to an accumulator, and when the accumulator reaches
+EPOCH_LEN it subtracts EPOCH_LEN and advances the pace row by one. Both restart
+at 0 at each epoch start. A bank's sweep is urgent while its pass is not done
+and the pace row exceeds its sweep row by more than 2. The urgency is
+registered each cycle from that cycle's pace row and the sweep row after that
+cycle's visit. In the cycle that ends at an epoch start only a pass still open
+counts. A pass that has not ended when the next epoch starts counts one overrun
+in OVERRUN_COUNT, stays urgent until it ends, and is followed at once by the
+next pass from row 0. A pass whose last visit is taken at the edge at which the
+next epoch starts has ended and counts no overrun. A pass that crosses more
+than one epoch start counts one overrun at each, and the missed restarts
+collapse into one. The lower limit of EPOCH_LEN is derived in section 12.5.
 
 8. Init sweep
 =============
@@ -484,20 +489,23 @@ urgent register access takes at most 1, because the port has one access
 outstanding and promotion needs 32 cycles.
 
 After those first two slots, only an urgent sweep and an urgent register access
-can refuse the enqueue. At the default epoch length the pace advances every 4
-cycles. Sweep urgency is registered, so it takes effect one cycle after the lag
-reaches 3 rows. The urgent sweep loses at most one slot to a grant already
-picked and then takes one slot, so its lag never exceeds 3. It takes single slots at least 3 cycles apart, except at an epoch
-start, where a late pass takes a run of at most 3 slots and the new pass starts
-with a lag of at most 1. The longest run of refusals after the first two slots
-is therefore the 3 slots of a late pass and the register access.
+can refuse the enqueue. At the default epoch length the pace advances every 8
+cycles at 512 tenants and every 4 cycles at 1,024. Sweep urgency is registered,
+so it takes effect one cycle after the lag reaches 3 rows. The urgent sweep
+loses at most one slot to a grant already picked and then takes one slot, so
+its lag never exceeds 3. It takes single slots at least 3 cycles apart, except
+at an epoch start, where a late pass takes a run of at most 3 slots and the new
+pass starts with a lag of at most 1. The longest run of refusals after the
+first two slots is therefore the 3 slots of a late pass and the register
+access.
 
 An enqueue thus loses at most 2 + 3 + 1 = 6 slots, and enters B0 at most 6
 cycles after it is first refused. The bound holds for any EPOCH_LEN of at
 least 3 x ``ROWS``, where pace steps are at least 3 cycles apart. Closer pace
 steps give longer runs of urgent visits. Near the floor of ``ROWS`` + 8, an
 urgent stretch lasts until the pace has stood still for 2 cycles, and the wait
-grows to about 2 x EPOCH_LEN / (EPOCH_LEN - ``ROWS``) + 6 cycles, which is 40.
+grows to about 2 x EPOCH_LEN / (EPOCH_LEN - ``ROWS``) + 6 cycles, which is 24
+at 512 tenants and 40 at 1,024.
 
 12.5 Sweep completion
 ---------------------
