@@ -353,23 +353,27 @@ pulse shorter than a cycle   asserted at the next edge, held for 2 cycles
 ``test_mode`` = 1            follows the reset input directly
 ===========================  ================================================
 
-``rst_core_n`` resets the whole ``clk_core`` domain. ``enq_ready`` and
-``grant_valid`` fall at the edge at which the domain reset is asserted. After
-the release the init sweep writes the reset word to all rows of all banks, and
-it ends at most 130 edges after the release edge, when STATUS.init_done is set
-and ``enq_ready`` can rise. Backlogs, credits, configuration and the grants
-queued or in flight are lost. The ``clk_reg`` domain keeps a pending request,
-which the core performs after its reset.
+``rst_core_n`` resets the ``clk_core`` domain, except the core side of the
+register handshake. ``enq_ready`` and ``grant_valid`` fall at the edge at which
+the domain reset is asserted. After the release the init sweep writes the reset
+word to all rows of all banks, and it ends at most 130 edges after the release
+edge, when STATUS.init_done is set and ``enq_ready`` can rise. Backlogs,
+credits, configuration and the grants queued or in flight are lost. The
+``clk_reg`` domain keeps a pending request, which the core completes once,
+before the reset took effect or after it.
 
 ``rst_reg_n`` resets the register bridge, so ``reg_ack`` falls and a pending
 access is abandoned without an acknowledge. The core keeps scheduling, and its
 registers keep their values. The register port takes a new access from the
 first ``clk_reg`` edge after the domain is released.
 
-The two resets can be asserted and released in either order. The rate-class
-table resets to zero, so no tenant receives guaranteed credit and all traffic
-is surplus until software writes it. The outcome at each port around a reset is
-given in the interface document, section 6.
+At power-up both reset inputs must be low together for at least 3 ``clk_reg``
+cycles (30 ns) while both clocks run, because only the two domain resets
+together clear the core side of the register handshake. After that each reset
+can be asserted alone, and the two can be released in either order. The
+rate-class table resets to zero, so no tenant receives guaranteed credit and
+all traffic is surplus until software writes it. The outcome at each port
+around a reset is given in the interface document, section 6.
 
 6.2 Register port crossing
 --------------------------

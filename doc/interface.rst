@@ -78,6 +78,12 @@ Port             Dir   Width  Clock     Budget      Function
 ``scan_out``     out   9      shift     out 3.0 ns  chain outputs
 ===============  ====  =====  ========  ==========  ==========================================
 
+At power-up both reset inputs must be low together for at least 3 ``clk_reg``
+cycles (30 ns) while both clocks run, because only the two domain resets
+together clear the core side of the register handshake (specification, section
+10.5). After that each reset can be asserted alone, and the two can be released
+in either order.
+
 2. Handshakes
 =============
 
@@ -332,17 +338,28 @@ Grant during the core reset                         ``grant_valid`` is low. A gr
 Grant, first cycle after the core reset             No grant is offered until enqueues
                                                     arrive after the init sweep.
 Register access during the core reset               The ``clk_reg`` domain keeps the
-                                                    request. An access that has not raised
-                                                    ``reg_ack`` is performed after the core
-                                                    reset, on the reset state, and
-                                                    acknowledged then. A tenant access also
-                                                    waits for the init sweep. An access
-                                                    whose ``reg_ack`` rose before the core
-                                                    reset took effect is complete, and its
-                                                    write is lost with the core state. When
-                                                    the core reset falls within two
-                                                    ``clk_reg`` cycles of the acknowledge,
-                                                    which of the two happens is free.
+                                                    request, and the access ends in one of
+                                                    two ways. If the core raised its
+                                                    acknowledge before its domain reset was
+                                                    asserted, the access is complete.
+                                                    ``reg_ack`` rises, or stays high, until
+                                                    ``reg_req`` falls, ``reg_rdata`` holds
+                                                    the data read before the reset, the
+                                                    access is not performed again, and a
+                                                    write is lost with the core state.
+                                                    Otherwise the access is performed once
+                                                    after the core reset, on the reset
+                                                    state, and acknowledged then. A tenant
+                                                    access also waits for the init sweep. An
+                                                    access whose ``reg_ack`` rose before
+                                                    ``rst_core_n`` fell always ends the
+                                                    first way. The core raises its
+                                                    acknowledge up to four ``clk_reg``
+                                                    cycles before ``reg_ack`` rises, so when
+                                                    ``rst_core_n`` falls while ``reg_req``
+                                                    is high and ``reg_ack`` low, which of
+                                                    the two happens is free. Either way
+                                                    ``reg_ack`` rises once for the access.
 Register access, first cycle after the core reset   Direct registers answer at once with
                                                     their reset values, STATUS reads 0 until
                                                     the init sweep ends, and a tenant access
@@ -351,13 +368,13 @@ Register access during the register reset           ``reg_ack`` is low, and the 
                                                     abandoned and never acknowledged. The
                                                     core abandons it within three
                                                     ``clk_core`` edges after the register
-                                                    domain reset is asserted. A
-                                                    write that reached the core domain
-                                                    before the abandon takes effect, and so
-                                                    does an indirect operation already in
-                                                    its bank. A request held across the
-                                                    reset is taken after it as a new access
-                                                    and performed again.
+                                                    domain reset is asserted. A write that
+                                                    reached the core domain before the
+                                                    abandon takes effect, and so does an
+                                                    indirect operation already in its bank.
+                                                    A request held across the reset is taken
+                                                    after it as a new access and performed
+                                                    again.
 Register access, first cycle after register reset   The access is taken at that edge and
                                                     performed normally.
 Enqueue and grant during the register reset         Unaffected. The core domain and its

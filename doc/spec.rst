@@ -328,17 +328,47 @@ register tenant accesses wait.
 
 ``reg_bridge`` registers a request in the ``clk_reg`` domain and raises a
 request flag, which passes through ``sync_2ff`` into ``clk_core``.
-``reg_block`` performs the access, holds read data in a ``clk_core`` register
-and raises an acknowledge flag, which passes through ``sync_2ff`` into
-``clk_reg``. Address, write data and read data cross as held data qualified by
-these flags, in flops without reset. The bridge lowers its request flag once it
-sees the acknowledge, and holds ``reg_ack`` high until ``reg_req`` falls. It
-raises a new request flag only once the synchronized acknowledge is low.
+``reg_block`` captures the request, copies its write flag, address and write
+data, performs the access and raises an acknowledge flag, which passes through
+``sync_2ff`` into ``clk_reg``. The read data are loaded into a held register
+at the edge at which the acknowledge rises, and stay there while it is high.
+Address, write data and read data cross as held data qualified by these flags,
+in flops without reset. The bridge lowers its request flag and loads
+``reg_rdata`` once it sees the acknowledge, and holds ``reg_ack`` high until
+``reg_req`` falls. ``reg_block`` lowers the acknowledge once the synchronized
+request flag has fallen, and the bridge raises a new request flag only once
+the synchronized acknowledge is low.
+
+``reg_block`` holds the access in one of the states below. A request is
+captured only in IDLE, while the synchronized request flag is high, the
+register domain is out of reset and the core domain reset is released.
+
+=========  ==================================================================
+State      Access
+=========  ==================================================================
+IDLE       no access captured
+DECODE     access captured. A direct register access is performed and
+           acknowledged at the next edge, and a tenant access waits here for
+           the end of the init sweep.
+TN_QUEUED  tenant operation waiting for its bank slot
+TN_ISSUED  tenant operation in its bank, acknowledged once it has passed B2
+ACKED      acknowledged, until the synchronized request flag falls
+DRAIN      abandoned by a register reset, its tenant operation still in its
+           bank
+=========  ==================================================================
 
 A tenant access is an operation in the tenant's bank (section 3). It enters
 the bank arbitration at priority 5 and is promoted to priority 3 as section
-5.3 states. It is acknowledged once its operation has passed B2, and a
-read returns the word registered at B2.
+5.3 states. A read returns the word registered at B2.
+
+The core side of the handshake is the request synchronizer, the access state,
+the acknowledge flag, the held read data and the command copy. The core
+domain reset alone clears none of them, so an access outlives a core reset as
+section 10.3 states. The register domain reset enters ``clk_core`` through a
+two-flop synchronizer without reset, and the request synchronizer is cleared
+only while that synchronized reset is asserted. The held read data and the
+command copy have no reset and load only at the acknowledge and at capture,
+through clock gates whose enables leave out the domain reset (section 11).
 
 10. Resets
 ==========
@@ -364,8 +394,9 @@ pulse shorter than a cycle   asserted at the next edge, held for 2 cycles
 
 The three synchronizer flops are on no scan chain. The domain reset gates
 ``enq_ready`` and ``grant_valid`` in the core domain and ``reg_ack`` in the
-register domain, and it is ORed into every clock-gate enable, so that the
-synchronous reset reaches gated registers.
+register domain. It is ORed into the enable of every clock gate except the
+two of the held read data and the command copy of ``reg_block``
+(section 11), so that the synchronous reset reaches gated registers.
 
 10.2 Transfers at the reset edge
 --------------------------------
@@ -380,13 +411,41 @@ each port is listed in the interface document, section 6.
 10.3 Core reset alone
 ---------------------
 
-``rst_core_n`` resets the whole ``clk_core`` domain: the ingress buffer, the
-bank pipelines, the bitmaps and pick, the grant queue, the replenish state and
+``rst_core_n`` resets the ``clk_core`` domain except the core side of the
+register handshake (section 9). It resets the ingress buffer, the bank
+pipelines, the bitmaps and pick, the grant queue, the replenish state and
 rate-class table, and the registers and counters of ``reg_block``. The init
 sweep then rewrites all tenant words, so backlogs, credits and configuration
-are lost, together with the grants queued or in flight. The ``clk_reg`` domain
-is not reset and keeps a pending request, which the core performs after its
-reset on the reset state, and, for a tenant access, after the init sweep.
+are lost, together with the grants queued or in flight.
+
+The ``clk_reg`` domain is not reset and keeps its request flag. A register
+access goes on from the state in which the core domain reset finds it, as
+follows.
+
+=============================  ===============================================
+State                          Outcome
+=============================  ===============================================
+IDLE                           No request is captured while the reset is
+                               asserted. A pending request is captured after
+                               the release.
+DECODE, TN_QUEUED, TN_ISSUED   The access returns to DECODE and is performed
+                               once after the reset, on the reset state. A
+                               direct register access completes at the first
+                               edge after the release, and a tenant access
+                               after the init sweep. A bank operation in
+                               flight is cut.
+ACKED                          The acknowledge stays high and falls when the
+                               synchronized request flag falls, as outside a
+                               reset. The access is complete, the bridge
+                               returns the read data held at the acknowledge,
+                               and the access is not performed again.
+DRAIN                          The access returns to IDLE, because the reset
+                               cuts its bank operation.
+=============================  ===============================================
+
+No access completes at an edge at which the core domain reset is asserted.
+Each acknowledge therefore belongs to the access that raised it, and each
+access is acknowledged once.
 
 10.4 Register reset alone
 -------------------------
@@ -399,15 +458,32 @@ completes there but is not acknowledged. The core domain keeps scheduling, and
 its registers keep their values. The next request after the reset is a new
 access.
 
+10.5 Power-up
+-------------
+
+At power-up the access state and the acknowledge flag of ``reg_block`` start
+undefined, and neither domain reset alone sets them from every state. Both
+domain resets together set IDLE with the acknowledge low. The power-up reset
+must therefore assert both domain resets together for at least three
+``clk_core`` edges after the register domain reset has reached ``clk_core``
+through its synchronizer, which has no reset. The register domain reset is
+asserted within 10 ns of the fall of ``rst_reg_n`` and reaches ``clk_core`` at
+most 3 edges (3.75 ns) later, so both reset inputs low together for 3
+``clk_reg`` cycles (30 ns), with both clocks running, meet the rule with
+margin. The two resets can then be released in either order.
+
 11. Clock gating and scan
 =========================
 
-``clock_gate`` wraps the kit's ICGx1 cell, with its enable ORed with the domain
-reset and its ``SE`` driven by ``scan_en``. A register group of 8 or more
-flops that has an enable is clocked through a clock gate, and narrower groups
-use a hold multiplexer. The register ports (``enq_ready``, the ingress head,
-the grant output register, ``reg_ack`` and ``reg_rdata``) and the SRAM clocks
-stay on ungated clocks.
+``clock_gate`` wraps the kit's ICGx1 cell, with its ``SE`` driven by
+``scan_en``. Its enable is ORed with the domain reset, so that the synchronous
+reset loads the gated flops. The gates of the held read data and of the command
+copy in ``reg_block`` leave the reset out of the enable, because their flops
+have no reset and must keep their values through a core reset. A register group
+of 8 or more flops that has an enable is clocked through a clock gate, and
+narrower groups use a hold multiplexer. The register ports (``enq_ready``, the
+ingress head, the grant output register, ``reg_ack`` and ``reg_rdata``) and the
+SRAM clocks stay on ungated clocks.
 
 All functional flops are scan flops (SDFHx, which has only QN). The flow swaps
 and stitches them with its own script, into eight ``clk_core`` chains balanced
