@@ -21,8 +21,10 @@ set_max_transition -clock_path 60 [all_clocks]
 # synchronizers. The scan enable is timed as an input below.
 set_case_analysis 1 [get_ports test_mode]
 
-# The tester holds both resets released while it shifts, and in test_mode they
-# would otherwise reach the port handshake outputs without a clock.
+# Both reset inputs are held released through shift and capture, and no
+# pattern drives them. With test_mode set the domain resets follow these
+# inputs, so the synchronizer flops, which are on no chain, cannot reset a
+# domain during capture.
 set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
 
 # ------------------------------------------------------------------------------

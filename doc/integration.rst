@@ -428,6 +428,10 @@ The following rules are kept by the blocks and software around each instance.
   and at or above 192 (3 x ``ROWS``) where the enqueue wait bound of the
   specification, section 12.4, is relied on.
 - In function ``test_mode`` and ``scan_en`` must be 0.
+- Both reset inputs must be held at 1 through scan shift and capture, and test
+  patterns must not drive them. With ``test_mode`` at 1 the domain resets
+  follow these inputs in place of the reset synchronizers, whose flops are on
+  no chain, so those flops cannot reset a domain during capture.
 
 8. Power
 ========

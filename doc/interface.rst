@@ -214,14 +214,17 @@ stands after every bank operation that entered the bank before it. With
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 100 MHz.
 Nine chains connect ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are
 clocked by ``clk_core`` and balanced in length, and chain 8 is clocked by
-``clk_reg``. The flops of the two reset synchronizers are on no chain. While
-``test_mode`` is 1, each reset input drives its domain reset directly, in place
-of its synchronizer, so the tester controls reset in each cycle. ``scan_en``
-opens all clock gates during shift. In the RTL the chains are not yet stitched
-and ``scan_out`` is held at 0. The scan flops and chains are added by the flow,
-which ends each chain in an AND gate with ``test_mode``, so ``scan_out`` stays
-at 0 in function as in the RTL. In function, ``test_mode`` and ``scan_en`` must
-be 0.
+``clk_reg``. ``scan_en`` opens all clock gates during shift. In the RTL the
+chains are not yet stitched and ``scan_out`` is held at 0. The scan flops and
+chains are added by the flow, which ends each chain in an AND gate with
+``test_mode``, so ``scan_out`` stays at 0 in function as in the RTL. In
+function, ``test_mode`` and ``scan_en`` must be 0.
+
+Both reset inputs must be held released (1) through scan shift and capture, so
+test patterns never drive them. While ``test_mode`` is 1, each domain reset
+follows its reset input in place of its synchronizer, so both domain resets
+stay released. The flops of the two reset synchronizers are on no chain, and
+through this bypass they cannot reset a domain during capture.
 
 5. Requests that meet
 =====================

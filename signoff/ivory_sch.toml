@@ -102,8 +102,10 @@ reason = "scan flops and chains are added by the physical flow after synthesis"
 # ------------------------------------------------------------------------------
 
 # Reset inputs
-# Functional mode only. The shift constraints hold both reset inputs released,
-# so they start no crossing there.
+# Functional mode only. Both reset inputs are held released through shift and
+# capture, so they start no crossing there. With test_mode set the domain
+# resets follow them, so the synchronizer flops, which are on no chain, cannot
+# reset a domain during capture.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
