@@ -78,6 +78,12 @@ Port             Dir   Width  Clock     Budget      Function
 ``scan_out``     out   9      shift     out 3.0 ns  chain outputs
 ===============  ====  =====  ========  ==========  ==========================================
 
+At power-up both reset inputs must be low together for at least 3 ``clk_reg``
+cycles (30 ns) while both clocks run, because only the two domain resets
+together clear the core side of the register handshake (specification, section
+10.5). After that each reset can be asserted alone, and the two can be released
+in either order.
+
 2. Handshakes
 =============
 
@@ -92,10 +98,10 @@ It is low while the core domain is in reset and during the init sweep, and
 otherwise falls only when both entries of the ingress buffer are taken.
 Enqueues to banks that no grant occupies transfer at one per cycle.
 
-Each transfer is counted in ``ENQ_COUNT``. An enqueue of 0 bytes transfers and
-leaves the backlog as it is. With ``TENANTS`` below 1,024, an enqueue to a
-tenant ID of ``TENANTS`` or above transfers, is dropped, sets ``ERROR.range``
-and is counted in SAT_COUNT.
+Each transfer is counted in ``ENQ_COUNT``. An enqueue of 0 bytes transfers,
+takes its bank slot like any enqueue, and leaves the backlog as it is. With
+``TENANTS`` below 1,024, an enqueue to a tenant ID of ``TENANTS`` or above
+transfers, is dropped, sets ``ERROR.range`` and is counted in SAT_COUNT.
 
 2.2 Grant
 ---------
@@ -105,8 +111,9 @@ A grant transfers at a rising edge of ``clk_core`` at which ``grant_valid`` and
 ``grant_bytes`` are driven from registers. Once ``grant_valid`` is high, the
 three stay unchanged until the transfer, except that a core reset drops
 ``grant_valid``. Grants leave in the order of their picks. ``grant_ready`` may
-be held low for any time, and the block then stops picking once its grant queue
-is full.
+be held low for any time, and the block then stops picking once seven of the
+eight grant-queue entries are queued or claimed. A pick made in that cycle
+takes the eighth (specification, section 12.3).
 
 2.3 Register access
 -------------------
@@ -181,7 +188,7 @@ Address         Register           Type   Reset       Fields and side effect
                                                       selected tenant's word through its bank,
                                                       returns bits [31:0] and latches [63:32].
 0x020C          TENANT_WORD_HI     RO     0x00000000  bits [63:32] latched by the last read of
-                                                      TENANT_WORD_LO
+                                                      TENANT_WORD_LO that was not abandoned
 0x0210          TENANT_WEIGHT      WO     ..          sets ``weight`` to ``reg_wdata[4:0]``
 0x0214          TENANT_RATE_CLASS  WO     ..          sets ``rate_class`` to ``reg_wdata[4:0]``
 0x0218          TENANT_CREDIT      WO     ..          sets ``credit`` to ``reg_wdata[16:0]``,
@@ -207,14 +214,17 @@ stands after every bank operation that entered the bank before it. With
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 100 MHz.
 Nine chains connect ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are
 clocked by ``clk_core`` and balanced in length, and chain 8 is clocked by
-``clk_reg``. The flops of the two reset synchronizers are on no chain. While
-``test_mode`` is 1, each reset input drives its domain reset directly, in place
-of its synchronizer, so the tester controls reset in each cycle. ``scan_en``
-opens all clock gates during shift. In the RTL the chains are not yet stitched
-and ``scan_out`` is held at 0. The scan flops and chains are added by the flow,
-which ends each chain in an AND gate with ``test_mode``, so ``scan_out`` stays
-at 0 in function as in the RTL. In function, ``test_mode`` and ``scan_en`` must
-be 0.
+``clk_reg``. ``scan_en`` opens all clock gates during shift. In the RTL the
+chains are not yet stitched and ``scan_out`` is held at 0. The scan flops and
+chains are added by the flow, which ends each chain in an AND gate with
+``test_mode``, so ``scan_out`` stays at 0 in function as in the RTL. In
+function, ``test_mode`` and ``scan_en`` must be 0.
+
+Both reset inputs must be held released (1) through scan shift and capture, so
+test patterns never drive them. While ``test_mode`` is 1, each domain reset
+follows its reset input in place of its synchronizer, so both domain resets
+stay released. The flops of the two reset synchronizers are on no chain, and
+through this bypass they cannot reset a domain during capture.
 
 5. Requests that meet
 =====================
@@ -331,29 +341,43 @@ Grant during the core reset                         ``grant_valid`` is low. A gr
 Grant, first cycle after the core reset             No grant is offered until enqueues
                                                     arrive after the init sweep.
 Register access during the core reset               The ``clk_reg`` domain keeps the
-                                                    request. An access that has not raised
-                                                    ``reg_ack`` is performed after the core
-                                                    reset, on the reset state, and
-                                                    acknowledged then. A tenant access also
-                                                    waits for the init sweep. An access
-                                                    whose ``reg_ack`` rose before the core
-                                                    reset took effect is complete, and its
-                                                    write is lost with the core state. When
-                                                    the core reset falls within two
-                                                    ``clk_reg`` cycles of the acknowledge,
-                                                    which of the two happens is free.
+                                                    request, and the access ends in one of
+                                                    two ways. If the core raised its
+                                                    acknowledge before its domain reset was
+                                                    asserted, the access is complete.
+                                                    ``reg_ack`` rises, or stays high, until
+                                                    ``reg_req`` falls, ``reg_rdata`` holds
+                                                    the data read before the reset, the
+                                                    access is not performed again, and a
+                                                    write is lost with the core state.
+                                                    Otherwise the access is performed once
+                                                    after the core reset, on the reset
+                                                    state, and acknowledged then. A tenant
+                                                    access also waits for the init sweep. An
+                                                    access whose ``reg_ack`` rose before
+                                                    ``rst_core_n`` fell always ends the
+                                                    first way. The core raises its
+                                                    acknowledge up to four ``clk_reg``
+                                                    cycles before ``reg_ack`` rises, so when
+                                                    ``rst_core_n`` falls while ``reg_req``
+                                                    is high and ``reg_ack`` low, which of
+                                                    the two happens is free. Either way
+                                                    ``reg_ack`` rises once for the access.
 Register access, first cycle after the core reset   Direct registers answer at once with
                                                     their reset values, STATUS reads 0 until
                                                     the init sweep ends, and a tenant access
                                                     waits for the sweep.
 Register access during the register reset           ``reg_ack`` is low, and the access is
-                                                    abandoned and never acknowledged. A
-                                                    write that reached the core domain
-                                                    before the abandon takes effect, and so
-                                                    does an indirect operation already in
-                                                    its bank. A request held across the
-                                                    reset is taken after it as a new access
-                                                    and performed again.
+                                                    abandoned and never acknowledged. The
+                                                    core abandons it within three
+                                                    ``clk_core`` edges after the register
+                                                    domain reset is asserted. A write that
+                                                    reached the core domain before the
+                                                    abandon takes effect, and so does an
+                                                    indirect operation already in its bank.
+                                                    A request held across the reset is taken
+                                                    after it as a new access and performed
+                                                    again.
 Register access, first cycle after register reset   The access is taken at that edge and
                                                     performed normally.
 Enqueue and grant during the register reset         Unaffected. The core domain and its
