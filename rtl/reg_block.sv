@@ -211,13 +211,21 @@ module reg_block
       // Core reset alone
       // An access not yet acknowledged starts again from its decode once the
       // reset ends, and a raised acknowledge waits for the request to fall.
+      // Without a request behind it, a state left from power-up or scan is
+      // dropped, so that the core reset alone brings this side to rest.
       case (state)
         IDLE: begin
+          ack_q <= 1'b0;
         end
         DECODE,
         TN_QUEUED,
         TN_ISSUED: begin
-          state <= DECODE;
+          if (req_sync) begin
+            state <= DECODE;
+          end else begin
+            state <= IDLE;
+          end
+          ack_q <= 1'b0;
         end
         ACKED: begin
           if (!req_sync) begin
