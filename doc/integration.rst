@@ -367,9 +367,9 @@ access is abandoned without an acknowledge. The core keeps scheduling, and its
 registers keep their values. The register port takes a new access from the
 first ``clk_reg`` edge after the domain is released.
 
-At power-up both reset inputs must be low together for at least 3 ``clk_reg``
-cycles (30 ns) while both clocks run, because only the two domain resets
-together clear the core side of the register handshake. After that each reset
+At power-up, and after a scan test, both reset inputs must be low together for
+at least 3 ``clk_reg`` cycles (30 ns) while both clocks run, so that the core
+side of the register handshake is cleared. After that each reset
 can be asserted alone, and the two can be released in either order. The
 rate-class table resets to zero, so no tenant receives guaranteed credit and
 all traffic is surplus until software writes it. The outcome at each port

@@ -78,11 +78,11 @@ Port             Dir   Width  Clock     Budget      Function
 ``scan_out``     out   9      shift     out 3.0 ns  chain outputs
 ===============  ====  =====  ========  ==========  ==========================================
 
-At power-up both reset inputs must be low together for at least 3 ``clk_reg``
-cycles (30 ns) while both clocks run, because only the two domain resets
-together clear the core side of the register handshake (specification, section
-10.5). After that each reset can be asserted alone, and the two can be released
-in either order.
+At power-up, and after a scan test, both reset inputs must be low together for
+at least 3 ``clk_reg`` cycles (30 ns) while both clocks run, so that the core
+side of the register handshake is cleared (specification, section 10.5). After
+that each reset can be asserted alone, and the two can be released in either
+order.
 
 2. Handshakes
 =============
@@ -294,8 +294,9 @@ Indirect read and operation, one tenant       The read returns the word after ev
 Two enqueues, one tenant                      Both take effect in transfer order.
 Counter read and counter event                The value read lies between the count when
                                               ``reg_req`` rose and the count when ``reg_ack``
-                                              rose. Which events in that window it includes
-                                              is free.
+                                              rose, for an access that meets no core reset
+                                              (section 6). Which events in that window it
+                                              includes is free.
 Counter clear and event, one cycle            The event is counted, so the counter reads
                                               the event's own amount after the clear.
 ERROR clear and new error, one cycle          The new error wins. The bit stays set, and a

@@ -418,9 +418,10 @@ rate-class table, and the registers and counters of ``reg_block``. The init
 sweep then rewrites all tenant words, so backlogs, credits and configuration
 are lost, together with the grants queued or in flight.
 
-The ``clk_reg`` domain is not reset and keeps its request flag. A register
-access goes on from the state in which the core domain reset finds it, as
-follows.
+The ``clk_reg`` domain is not reset and keeps its request flag, so the
+register port goes on working through a core reset and can acknowledge an
+access during it. A register access goes on from the state in which the core
+domain reset finds it, as follows.
 
 =============================  ===============================================
 State                          Outcome
@@ -433,7 +434,11 @@ DECODE, TN_QUEUED, TN_ISSUED   The access returns to DECODE and is performed
                                direct register access completes at the first
                                edge after the release, and a tenant access
                                after the init sweep. A bank operation in
-                               flight is cut.
+                               flight is cut. With the synchronized request
+                               flag low the state goes to IDLE instead, which
+                               happens only to a state left from power-up or
+                               scan, since the bridge holds the flag until it
+                               sees the acknowledge.
 ACKED                          The acknowledge stays high and falls when the
                                synchronized request flag falls, as outside a
                                reset. The access is complete, the bridge
@@ -461,16 +466,18 @@ access.
 10.5 Power-up
 -------------
 
-At power-up the access state and the acknowledge flag of ``reg_block`` start
-undefined, and neither domain reset alone sets them from every state. Both
-domain resets together set IDLE with the acknowledge low. The power-up reset
-must therefore assert both domain resets together for at least three
-``clk_core`` edges after the register domain reset has reached ``clk_core``
-through its synchronizer, which has no reset. The register domain reset is
-asserted within 10 ns of the fall of ``rst_reg_n`` and reaches ``clk_core`` at
-most 3 edges (3.75 ns) later, so both reset inputs low together for 3
-``clk_reg`` cycles (30 ns), with both clocks running, meet the rule with
-margin. The two resets can then be released in either order.
+At power-up, and after a scan test, the access state and the acknowledge flag
+of ``reg_block`` hold arbitrary values. They are set to IDLE with the
+acknowledge low at any ``clk_core`` edge at which the core domain reset is
+asserted and either the register domain reset has reached ``clk_core`` or the
+synchronized request flag is low (section 10.3). The register domain reset
+clears the request flag at the first ``clk_reg`` edge after ``rst_reg_n``
+falls, within 10 ns, and the flag and the register domain reset reach
+``clk_core`` through their synchronizers within 3 edges (3.75 ns). Both reset
+inputs low together for 3 ``clk_reg`` cycles (30 ns), with both clocks
+running, therefore meet the rule with margin, and the two resets can then be
+released in either order. A shorter overlap can leave an access from the
+power-up state to be performed after the reset.
 
 11. Clock gating and scan
 =========================
