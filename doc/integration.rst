@@ -353,23 +353,27 @@ pulse shorter than a cycle   asserted at the next edge, held for 2 cycles
 ``test_mode`` = 1            follows the reset input directly
 ===========================  ================================================
 
-``rst_core_n`` resets the whole ``clk_core`` domain. ``enq_ready`` and
-``grant_valid`` fall at the edge at which the domain reset is asserted. After
-the release the init sweep writes the reset word to all rows of all banks, and
-it ends at most 130 edges after the release edge, when STATUS.init_done is set
-and ``enq_ready`` can rise. Backlogs, credits, configuration and the grants
-queued or in flight are lost. The ``clk_reg`` domain keeps a pending request,
-which the core performs after its reset.
+``rst_core_n`` resets the ``clk_core`` domain, except the core side of the
+register handshake. ``enq_ready`` and ``grant_valid`` fall at the edge at which
+the domain reset is asserted. After the release the init sweep writes the reset
+word to all rows of all banks, and it ends at most 130 edges after the release
+edge, when STATUS.init_done is set and ``enq_ready`` can rise. Backlogs,
+credits, configuration and the grants queued or in flight are lost. The
+``clk_reg`` domain keeps a pending request, which the core completes once,
+before the reset took effect or after it.
 
 ``rst_reg_n`` resets the register bridge, so ``reg_ack`` falls and a pending
 access is abandoned without an acknowledge. The core keeps scheduling, and its
 registers keep their values. The register port takes a new access from the
 first ``clk_reg`` edge after the domain is released.
 
-The two resets can be asserted and released in either order. The rate-class
-table resets to zero, so no tenant receives guaranteed credit and all traffic
-is surplus until software writes it. The outcome at each port around a reset is
-given in the interface document, section 6.
+At power-up, and after a scan test, both reset inputs must be low together for
+at least 3 ``clk_reg`` cycles (30 ns) while both clocks run, so that the core
+side of the register handshake is cleared. After that each reset
+can be asserted alone, and the two can be released in either order. The
+rate-class table resets to zero, so no tenant receives guaranteed credit and
+all traffic is surplus until software writes it. The outcome at each port
+around a reset is given in the interface document, section 6.
 
 6.2 Register port crossing
 --------------------------
@@ -424,6 +428,10 @@ The following rules are kept by the blocks and software around each instance.
   and at or above 192 (3 x ``ROWS``) where the enqueue wait bound of the
   specification, section 12.4, is relied on.
 - In function ``test_mode`` and ``scan_en`` must be 0.
+- Both reset inputs must be held at 1 through scan shift and capture, and test
+  patterns must not drive them. With ``test_mode`` at 1 the domain resets
+  follow these inputs in place of the reset synchronizers, whose flops are on
+  no chain, so those flops cannot reset a domain during capture.
 
 8. Power
 ========

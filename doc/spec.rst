@@ -158,23 +158,23 @@ bitmaps, runs through one clock gate.
 ---------------
 
 The pick has two registered stages. Each bitmap has a rotating pointer, and
-after a pick from a bitmap its pointer moves to the winner plus 1, modulo
-``TENANTS``.
+at the edge that registers a winner, its bitmap's pointer moves to the winner
+plus 1, modulo ``TENANTS``. Both pointers reset to 0.
 
 P1
   reads the bitmap flops and masks the winner registered at the start of its
   cycle and the tenants of the banks held in its cycle (section 5.3). For each
   group of 32 tenants and each bitmap it registers the first and the second
   tenant left, in index order. For the group that holds the bitmap's pointer
-  it also registers every tenant left above the pointer, and it registers the
-  pointer values it used.
+  it also registers every tenant left at or above the pointer, and it
+  registers the pointer values it used.
 
 P2
   masks again the winner registered at the start of its cycle and the tenants
   of the banks held in its cycle. Each group then offers the first of its two
-  registered tenants that is left. P2 takes the first tenant left above the
-  pointer in the pointer's group, else the offer of the first group above that
-  group, else the offer of the first group from group 0. It takes the
+  registered tenants that is left. P2 takes the first tenant left at or above
+  the pointer in the pointer's group, else the offer of the first group above
+  that group, else the offer of the first group from group 0. It takes the
   guaranteed winner when there is one, else the surplus winner, and registers a
   valid flag, the winner's tenant and whether it is guaranteed.
 
@@ -280,16 +280,18 @@ taken.
 grant port. A grant result from B3 enters the queue at once, and grants leave
 in pick order. The queue counts free entries, from 8 at reset. A pick claims
 one entry, and an entry is released when its grant is taken at the port or
-dropped. A pick needs an entry that is neither queued nor claimed by a grant
-in flight, so the queue never overflows.
+dropped. A dropped grant releases its entry at the edge at which it would have
+entered the queue. A pick needs an entry that is neither queued nor claimed by
+a grant in flight, so the queue never overflows.
 
 7. Replenish
 ============
 
 The epoch timer counts ``clk_core`` cycles. Its length is EPOCH_LEN, and at
-each epoch start the sweep of each bank restarts at row 0. Each sweep visits
-rows 0 to ``ROWS`` - 1 once per epoch, in the slots that grants, enqueues and
-register accesses leave free, and adds the class increment to ``credit``.
+each epoch start the sweep of each bank restarts at row 0. The first epoch
+starts at the edge at which the init sweep ends. Each sweep visits rows 0 to
+``ROWS`` - 1 once per epoch, in the slots that grants, enqueues and register
+accesses leave free, and adds the class increment to ``credit``.
 
 The rate-class table has 32 entries, each a 16-bit increment and a 16-bit cap
 in bytes, held in flops behind clock gates. It has one read port per bank,
@@ -298,16 +300,19 @@ default epoch length, an increment of 1 byte per epoch is 12.5 Mb/s, and
 400 Gb/s takes 32,000 bytes per epoch. With the table at its reset value no
 tenant receives credit, so all traffic is surplus until the table is written.
 
-A pace counter shared by the banks advances ``ROWS`` times per epoch. Each cycle
-it adds ``ROWS`` to an accumulator, and when the accumulator reaches EPOCH_LEN
-it subtracts EPOCH_LEN and advances the pace row by one. Both restart at 0 at
-each epoch start. A bank's sweep is
-urgent while its pass is not done and the pace row exceeds its sweep row by
-more than 2. A pass that has not ended when the next epoch starts counts one
-overrun in OVERRUN_COUNT, stays urgent until it ends, and is followed at once
-by the next pass from row 0. A pass that crosses more than one epoch start
-counts one overrun at each, and the missed restarts collapse into one. The
-lower limit of EPOCH_LEN is derived in section 12.5.
+A pace counter shared by the banks advances ``ROWS`` times per epoch. Each
+cycle it adds ``ROWS`` to an accumulator, and when the accumulator reaches
+EPOCH_LEN it subtracts EPOCH_LEN and advances the pace row by one. Both restart
+at 0 at each epoch start. A bank's sweep is urgent while its pass is not done
+and the pace row exceeds its sweep row by more than 2. The urgency is
+registered each cycle from that cycle's pace row and the sweep row after that
+cycle's visit. In the cycle that ends at an epoch start only a pass still open
+counts. A pass that has not ended when the next epoch starts counts one overrun
+in OVERRUN_COUNT, stays urgent until it ends, and is followed at once by the
+next pass from row 0. A pass whose last visit is taken at the edge at which the
+next epoch starts has ended and counts no overrun. A pass that crosses more
+than one epoch start counts one overrun at each, and the missed restarts
+collapse into one. The lower limit of EPOCH_LEN is derived in section 12.5.
 
 8. Init sweep
 =============
@@ -323,17 +328,47 @@ register tenant accesses wait.
 
 ``reg_bridge`` registers a request in the ``clk_reg`` domain and raises a
 request flag, which passes through ``sync_2ff`` into ``clk_core``.
-``reg_block`` performs the access, holds read data in a ``clk_core`` register
-and raises an acknowledge flag, which passes through ``sync_2ff`` into
-``clk_reg``. Address, write data and read data cross as held data qualified by
-these flags, in flops without reset. The bridge lowers its request flag once it
-sees the acknowledge, and holds ``reg_ack`` high until ``reg_req`` falls. It
-raises a new request flag only once the synchronized acknowledge is low.
+``reg_block`` captures the request, copies its write flag, address and write
+data, performs the access and raises an acknowledge flag, which passes through
+``sync_2ff`` into ``clk_reg``. The read data are loaded into a held register
+at the edge at which the acknowledge rises, and stay there while it is high.
+Address, write data and read data cross as held data qualified by these flags,
+in flops without reset. The bridge lowers its request flag and loads
+``reg_rdata`` once it sees the acknowledge, and holds ``reg_ack`` high until
+``reg_req`` falls. ``reg_block`` lowers the acknowledge once the synchronized
+request flag has fallen, and the bridge raises a new request flag only once
+the synchronized acknowledge is low.
+
+``reg_block`` holds the access in one of the states below. A request is
+captured only in IDLE, while the synchronized request flag is high, the
+register domain is out of reset and the core domain reset is released.
+
+=========  ==================================================================
+State      Access
+=========  ==================================================================
+IDLE       no access captured
+DECODE     access captured. A direct register access is performed and
+           acknowledged at the next edge, and a tenant access waits here for
+           the end of the init sweep.
+TN_QUEUED  tenant operation waiting for its bank slot
+TN_ISSUED  tenant operation in its bank, acknowledged once it has passed B2
+ACKED      acknowledged, until the synchronized request flag falls
+DRAIN      abandoned by a register reset, its tenant operation still in its
+           bank
+=========  ==================================================================
 
 A tenant access is an operation in the tenant's bank (section 3). It enters
 the bank arbitration at priority 5 and is promoted to priority 3 as section
-5.3 states. It is acknowledged once its operation has passed B2, and a
-read returns the word registered at B2.
+5.3 states. A read returns the word registered at B2.
+
+The core side of the handshake is the request synchronizer, the access state,
+the acknowledge flag, the held read data and the command copy. The core
+domain reset alone clears none of them, so an access outlives a core reset as
+section 10.3 states. The register domain reset enters ``clk_core`` through a
+two-flop synchronizer without reset, and the request synchronizer is cleared
+only while that synchronized reset is asserted. The held read data and the
+command copy have no reset and load only at the acknowledge and at capture,
+through clock gates whose enables leave out the domain reset (section 11).
 
 10. Resets
 ==========
@@ -359,8 +394,9 @@ pulse shorter than a cycle   asserted at the next edge, held for 2 cycles
 
 The three synchronizer flops are on no scan chain. The domain reset gates
 ``enq_ready`` and ``grant_valid`` in the core domain and ``reg_ack`` in the
-register domain, and it is ORed into every clock-gate enable, so that the
-synchronous reset reaches gated registers.
+register domain. It is ORed into the enable of every clock gate except the
+two of the held read data and the command copy of ``reg_block``
+(section 11), so that the synchronous reset reaches gated registers.
 
 10.2 Transfers at the reset edge
 --------------------------------
@@ -375,13 +411,46 @@ each port is listed in the interface document, section 6.
 10.3 Core reset alone
 ---------------------
 
-``rst_core_n`` resets the whole ``clk_core`` domain: the ingress buffer, the
-bank pipelines, the bitmaps and pick, the grant queue, the replenish state and
+``rst_core_n`` resets the ``clk_core`` domain except the core side of the
+register handshake (section 9). It resets the ingress buffer, the bank
+pipelines, the bitmaps and pick, the grant queue, the replenish state and
 rate-class table, and the registers and counters of ``reg_block``. The init
 sweep then rewrites all tenant words, so backlogs, credits and configuration
-are lost, together with the grants queued or in flight. The ``clk_reg`` domain
-is not reset and keeps a pending request, which the core performs after its
-reset on the reset state, and, for a tenant access, after the init sweep.
+are lost, together with the grants queued or in flight.
+
+The ``clk_reg`` domain is not reset and keeps its request flag, so the
+register port goes on working through a core reset and can acknowledge an
+access during it. A register access goes on from the state in which the core
+domain reset finds it, as follows.
+
+=============================  ===============================================
+State                          Outcome
+=============================  ===============================================
+IDLE                           No request is captured while the reset is
+                               asserted. A pending request is captured after
+                               the release.
+DECODE, TN_QUEUED, TN_ISSUED   The access returns to DECODE and is performed
+                               once after the reset, on the reset state. A
+                               direct register access completes at the first
+                               edge after the release, and a tenant access
+                               after the init sweep. A bank operation in
+                               flight is cut. With the synchronized request
+                               flag low the state goes to IDLE instead, which
+                               happens only to a state left from power-up or
+                               scan, since the bridge holds the flag until it
+                               sees the acknowledge.
+ACKED                          The acknowledge stays high and falls when the
+                               synchronized request flag falls, as outside a
+                               reset. The access is complete, the bridge
+                               returns the read data held at the acknowledge,
+                               and the access is not performed again.
+DRAIN                          The access returns to IDLE, because the reset
+                               cuts its bank operation.
+=============================  ===============================================
+
+No access completes at an edge at which the core domain reset is asserted.
+Each acknowledge therefore belongs to the access that raised it, and each
+access is acknowledged once.
 
 10.4 Register reset alone
 -------------------------
@@ -394,15 +463,34 @@ completes there but is not acknowledged. The core domain keeps scheduling, and
 its registers keep their values. The next request after the reset is a new
 access.
 
+10.5 Power-up
+-------------
+
+At power-up, and after a scan test, the access state and the acknowledge flag
+of ``reg_block`` hold arbitrary values. They are set to IDLE with the
+acknowledge low at any ``clk_core`` edge at which the core domain reset is
+asserted and either the register domain reset has reached ``clk_core`` or the
+synchronized request flag is low (section 10.3). The register domain reset
+clears the request flag at the first ``clk_reg`` edge after ``rst_reg_n``
+falls, within 10 ns, and the flag and the register domain reset reach
+``clk_core`` through their synchronizers within 3 edges (3.75 ns). Both reset
+inputs low together for 3 ``clk_reg`` cycles (30 ns), with both clocks
+running, therefore meet the rule with margin, and the two resets can then be
+released in either order. A shorter overlap can leave an access from the
+power-up state to be performed after the reset.
+
 11. Clock gating and scan
 =========================
 
-``clock_gate`` wraps the kit's ICGx1 cell, with its enable ORed with the domain
-reset and its ``SE`` driven by ``scan_en``. A register group of 8 or more
-flops that has an enable is clocked through a clock gate, and narrower groups
-use a hold multiplexer. The register ports (``enq_ready``, the ingress head,
-the grant output register, ``reg_ack`` and ``reg_rdata``) and the SRAM clocks
-stay on ungated clocks.
+``clock_gate`` wraps the kit's ICGx1 cell, with its ``SE`` driven by
+``scan_en``. Its enable is ORed with the domain reset, so that the synchronous
+reset loads the gated flops. The gates of the held read data and of the command
+copy in ``reg_block`` leave the reset out of the enable, because their flops
+have no reset and must keep their values through a core reset. A register group
+of 8 or more flops that has an enable is clocked through a clock gate, and
+narrower groups use a hold multiplexer. The register ports (``enq_ready``, the
+ingress head, the grant output register, ``reg_ack`` and ``reg_rdata``) and the
+SRAM clocks stay on ungated clocks.
 
 All functional flops are scan flops (SDFHx, which has only QN). The flow swaps
 and stitches them with its own script, into eight ``clk_core`` chains balanced
@@ -484,20 +572,23 @@ urgent register access takes at most 1, because the port has one access
 outstanding and promotion needs 32 cycles.
 
 After those first two slots, only an urgent sweep and an urgent register access
-can refuse the enqueue. At the default epoch length the pace advances every 4
-cycles. Sweep urgency is registered, so it takes effect one cycle after the lag
-reaches 3 rows. The urgent sweep loses at most one slot to a grant already
-picked and then takes one slot, so its lag never exceeds 3. It takes single slots at least 3 cycles apart, except at an epoch
-start, where a late pass takes a run of at most 3 slots and the new pass starts
-with a lag of at most 1. The longest run of refusals after the first two slots
-is therefore the 3 slots of a late pass and the register access.
+can refuse the enqueue. At the default epoch length the pace advances every 8
+cycles at 512 tenants and every 4 cycles at 1,024. Sweep urgency is registered,
+so it takes effect one cycle after the lag reaches 3 rows. The urgent sweep
+loses at most one slot to a grant already picked and then takes one slot, so
+its lag never exceeds 3. It takes single slots at least 3 cycles apart, except
+at an epoch start, where a late pass takes a run of at most 3 slots and the new
+pass starts with a lag of at most 1. The longest run of refusals after the
+first two slots is therefore the 3 slots of a late pass and the register
+access.
 
 An enqueue thus loses at most 2 + 3 + 1 = 6 slots, and enters B0 at most 6
 cycles after it is first refused. The bound holds for any EPOCH_LEN of at
 least 3 x ``ROWS``, where pace steps are at least 3 cycles apart. Closer pace
 steps give longer runs of urgent visits. Near the floor of ``ROWS`` + 8, an
 urgent stretch lasts until the pace has stood still for 2 cycles, and the wait
-grows to about 2 x EPOCH_LEN / (EPOCH_LEN - ``ROWS``) + 6 cycles, which is 40.
+grows to about 2 x EPOCH_LEN / (EPOCH_LEN - ``ROWS``) + 6 cycles, which is 24
+at 512 tenants and 40 at 1,024.
 
 12.5 Sweep completion
 ---------------------
