@@ -497,12 +497,16 @@ DRC windows checked by sign-off                            47 of 231
   ``clk_reg``, so it gives the ``clk_core`` count alone. Sign-off does not yet
   compare the files in ``views/`` with rebuilt ones, so a later run must
   refresh them with ``make views-update``.
-- The issue rate of one grant per cycle is measured by the bench's workload
-  run, with the bank holds that its enqueues raise, and is not guaranteed. A
-  bank hold can leave a pick group with no offer while the group holds an
-  eligible tenant in another bank, so a pick slot can be lost in a cycle in
-  which a hold is high (specification, section 12.2). The DMA engine can then
-  see a cycle without a grant while eight or more tenants are eligible.
+- The issue rate falls below one grant per cycle when the eligible tenants
+  lie in one bank: 0.700 at 512 tenants and 0.600 at 1,024 with twelve
+  tenants of one bank kept backlogged by enqueues, and 0.875 and 0.750 with no
+  enqueues while measured, against 1.0 on the workload spread over the banks
+  (workload run at commit 2480068, specification, section 12.2). A bank starts
+  one operation per cycle, and its sweep and enqueues take the slots that its
+  grants would need. This is a miss of the requirement of one grant per cycle
+  whenever eight or more tenants are eligible. A bank hold can also leave a
+  pick group with no offer while it holds an eligible tenant in another bank,
+  so the DMA engine can see a cycle without a grant in other cases too.
 - The SRAM has only a typical Liberty view, so paths through it, the power and
   the IR drop are estimates (section 1.1).
 - Sign-off's DRC ran on the windows that it drew, and the other windows have

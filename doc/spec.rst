@@ -541,13 +541,35 @@ eligible, a queue entry is free, and no bank hold removes every eligible tenant
 that is not in flight.
 
 The issue rate is the number of grants transferred over the number of cycles
-in which at least 8 tenants are eligible and ``grant_ready`` is high. It is 1.0,
-and the testbench reports it as ``FIGURE grant_rate`` from its workload run.
-A bank hold removes its own bank's tenants from two picks, and it can also
-leave a group with no offer while the group holds an eligible tenant in another
-bank (section 4.2). A pick slot can therefore be lost in a cycle in which a
-hold is high. The workload spreads its tenants over the banks and groups, and
-its figure is measured with the holds that its own enqueues raise.
+in which at least 8 tenants are eligible and ``grant_ready`` is high. The
+testbench's workload run reports as ``FIGURE grant_rate`` the lowest rate of
+three measurements, given in the table below. Each one-bank phase has twelve
+tenants of one bank eligible, with weight 31, ``SURPLUS_SHIFT`` = 7 and
+``grant_ready`` high, and is counted over 6,000 cycles.
+
+=======================================================  =============  ===============
+Eligible tenants                                         512 tenants    1,024 tenants
+=======================================================  =============  ===============
+Workload, spread over every bank and group               1.000          1.000
+Twelve in one bank, backlog loaded before, no enqueues   0.875          0.750
+Twelve in one bank, kept backlogged by enqueues          0.700          0.600
+=======================================================  =============  ===============
+
+The figures come from the workload run at commit 2480068, at 1,024 tenants
+from the same run with the top parameter changed. One grant per cycle is
+therefore met only while the eligible tenants lie in more than one bank. A bank
+starts one operation per cycle, its replenish sweep takes ``ROWS`` of its slots
+in every epoch (64 of 512 cycles at 512 tenants, 128 at 1,024), and the
+enqueues that keep its tenants backlogged take slots of the same bank, so the
+grants of one bank reach about 1 - ``ROWS`` / EPOCH_LEN less the enqueue
+share. 0.700 of 800 M/s is 560 M grants/s, below the 595 Mpps of
+minimum-size 400GbE.
+
+A bank hold also removes its own bank's tenants from two picks, and it can
+leave a group with no offer while the group holds an eligible tenant in
+another bank (section 4.2). A pick slot can therefore be lost in a cycle in
+which a hold is high. The workload spreads its tenants over the banks and
+groups, and its figure is measured with the holds that its own enqueues raise.
 
 12.3 Grant-queue depth
 ----------------------
