@@ -42,7 +42,8 @@
       "+test=review_pick",
       "+test=review_share",
       "+test=review_hazards",
-      "+test=directed"
+      "+test=directed",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -177,6 +177,7 @@ module ivory_sch_tb;
   `include "tb_run_registers.svh"
   `include "tb_run_review.svh"
   `include "tb_run_directed.svh"
+  `include "tb_run_reg_reset.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection
@@ -213,6 +214,7 @@ module ivory_sch_tb;
       "review_share":   run_review_share();
       "review_hazards": run_review_hazards();
       "directed":       run_directed();
+      "reg_reset":      run_reg_reset();
       default:          fail($sformatf("unknown run '%s'", test_name));
     endcase
 
