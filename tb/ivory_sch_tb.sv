@@ -179,6 +179,7 @@ module ivory_sch_tb;
   `include "tb_run_review.svh"
   `include "tb_run_pick_order.svh"
   `include "tb_run_directed.svh"
+  `include "tb_run_reg_reset.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection
@@ -207,7 +208,10 @@ module ivory_sch_tb;
       "workload":       run_workload();
       "latency":        run_latency();
       "backpressure":   run_backpressure();
-      "reset_core":     run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reg_reset();
+      end
       "reset_reg":      run_reset_reg();
       "registers":      run_registers();
       "limits":         run_limits();

@@ -320,7 +320,7 @@
     #(core_period * 0.9);
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
-    #(core_period * 7.3);
+    #(REG_PERIOD * 3.0 + core_period * 0.3);
     rst_reg_n = 1'b1;
     #(core_period * 4.55);
     rst_core_n = 1'b1;
