@@ -7,7 +7,11 @@ and the plan alone, by working concrete cases through it. Findings O1 to O5
 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to
 B5 budgets. Findings R1 to R4 came from a second review of the revised plan,
 and T1 to T5 from a review of a trunk route that the detailed-route stage
-gained later and lost again (runs/trunk_route.rst).
+gained later and lost again (runs/trunk_route.rst). Findings H1 to H8 concern
+register accesses across a core reset, the pick order after a group's last
+tenant and the reset inputs in test mode. H1 to H3, H7 and H8 were found on
+the built design, and H4 to H6 by a review of the repaired register handshake, made
+from the requirements, the plan and the changed sections of the specification.
 Section numbers refer to the specification.
 
 1. Findings
@@ -249,6 +253,99 @@ Results are recorded with the runs.
      - ``scripts/clock_layers.tcl``, failure case
        ``tests/cases/clock_layers_reg_bad.def``
      - none, since the report fails on the clean design too
+   * - H1
+     - A read of TENANT_WORD_LO is acknowledged by the core, and the core
+       reset falls 1 to 2 cycles later. The held read data reloads in each
+       reset cycle, because the reset was ORed into the enable of its clock
+       gate, and ``reg_ack`` returns 0 in the middle of the init sweep.
+     - high
+     - The held read data and the command copy have clock gates without the
+       reset term, and load only at the acknowledge and at capture (sections
+       9 and 11).
+     - ``reset_core``
+     - ``h1_read_data_reset_term``
+   * - H2
+     - A TENANT_DEFICIT write is acknowledged, and the core reset clears the
+       acknowledge flag about 3 ns after it rose. The bridge completes the
+       write from the short flag, the core performs it again after the reset,
+       and that second acknowledge completes the next access, a SURPLUS_SHIFT
+       write that is never performed.
+     - high
+     - The request synchronizer, access state and acknowledge flag are not
+       cleared by the core reset alone. An acknowledge that has risen stays
+       high until the request flag falls, an access not yet acknowledged
+       returns to DECODE, and no access completes at an edge at which the core
+       domain reset is asserted (section 10.3).
+     - ``reset_core``
+     - ``h2_handshake_core_reset``
+   * - H3
+     - Surplus winner 223, the last tenant of group 6, then 227, with 231 in
+       a held bank and 251 eligible in group 7. The head search after a
+       winner at index 31 covered no tenant, so P2 registered 261 of group 8,
+       or no winner at all when no later group had an offer.
+     - medium
+     - The pointer is the winner plus 1. After a winner at index 31 the head
+       search covers the whole next group, group 0 after the last tenant and
+       after reset, selected from the decoded group so that P1 gains no
+       increment (section 4.2).
+     - ``pick_order``, ``scripts/pick_timing``
+     - ``h3_pick_group_end``
+   * - H4
+     - With the core side kept through a core reset, the acknowledge rises in
+       the core up to four ``clk_reg`` cycles before ``reg_ack``. A read
+       acknowledged at the last edge before the core domain reset returns the
+       value read before the reset, although ``rst_core_n`` fell before
+       ``reg_ack`` rose.
+     - medium
+     - Either outcome is allowed while ``rst_core_n`` falls with ``reg_req``
+       high and ``reg_ack`` low (interface, section 6).
+     - ``reset_core``
+     - none, since the fix is in the interface
+   * - H5
+     - Both reset inputs low together for 8 ns at power-up, with both clocks
+       running. No ``clk_core`` edge sees both domain resets asserted, and a
+       power-up state of DECODE with an arbitrary command copy performs a
+       write after the reset.
+     - high
+     - A core reset alone drops a captured access that has no request flag
+       behind it, and clears the acknowledge of IDLE. Power-up and the end of
+       a scan test need both reset inputs low together for 30 ns with both
+       clocks running (section 10.5).
+     - bench power-up, ``scripts/reset_xcheck``. The four-state check reads an
+       unknown state as no reset, so it does not show a short overlap.
+     - none
+   * - H6
+     - A register-domain reset pulse of 0.8 ns that the core misses would let
+       the bridge take a new request while an old tenant access is still in
+       the core, if the core sampled the reset input.
+     - low
+     - The core samples the register domain reset, the output of its
+       ``reset_sync``, which is held for at least two ``clk_reg`` cycles
+       (section 9).
+     - sign-off crossings, whose register-reset crossing starts at the
+       domain reset flop
+     - none, since the design already samples the domain reset
+   * - H7
+     - While ``test_mode`` is 1 each reset input drives its domain reset
+       directly, but the shift constraints hold both inputs at 1 and the
+       functional constraints hold ``test_mode`` at 0, so no mode times the
+       reset inputs through the bypass.
+     - medium
+     - Both reset inputs are held at 1 through scan shift and capture, so
+       test patterns never drive them (interface, section 4). The bypass keeps
+       the synchronizer flops, which are on no chain, from resetting a domain
+       during capture.
+     - shift constraints, case analysis on both reset inputs
+     - none, since the fix is in the interface
+   * - H8
+     - Twelve tenants of one bank eligible and kept backlogged by enqueues
+       get 0.700 grants per cycle at 512 tenants, against one per cycle.
+     - high
+     - None. A bank starts one operation per cycle, and its sweep and
+       enqueues take slots that its grants would need. The miss is listed
+       (section 12.2).
+     - ``workload``, one-bank phases
+     - none
 
 The testbench runs named above are selected with ``+test=NAME``.
 
@@ -299,6 +396,12 @@ B5     ``b5_one_stage_pick``           P1 registers made wires, so the pick take
                                        cycle from the bitmaps to the winner register     check
 R4     ``r4_pair_gap``                 12 um of rows between the halos of a pair         floorplan check,
                                                                                          macros
+H1     ``h1_read_data_reset_term``     reset term back in the gate of the held read      ``reset_core``
+                                       data
+H2     ``h2_handshake_core_reset``     access state and acknowledge cleared by the       ``reset_core``
+                                       core reset alone
+H3     ``h3_pick_group_end``           no move to the next group after a winner at       ``pick_order``
+                                       index 31
 =====  ==============================  ================================================  ==================
 
 ``b1_centre_region`` patches the flow settings, reruns the floorplan stage and
@@ -310,8 +413,8 @@ first.
 synthesizes ``pick_tree`` alone at 1,024 tenants onto RVT cells at the slow
 corner and times it with the budget of the specification, section 15, with
 an ideal clock and no wires. It measures logic depth only, and wires are left
-to placed timing. The two-stage pick meets the budget with +132.6 ps of slack
-in its worst stage, and the one-stage pick of the fault misses it by 275.9 ps
+to placed timing. The two-stage pick meets the budget with +124.9 ps of slack
+in its worst stage (``make check-pick-timing`` at commit 428e235), and the one-stage pick of the fault misses it by 275.9 ps
 (runs/review_faults.rst).
 
 ``b3_trunk_layers`` reruns the global-route stage from the built clock tree

@@ -31,6 +31,21 @@ fails = "bench:run/test=workload"
 patch = "tests/cases/faults/o5_backlog_saturation.patch"
 fails = "bench:run/test=limits"
 
+# H1 held read data gated without the reset term
+[[fault]]
+patch = "tests/cases/faults/h1_read_data_reset_term.patch"
+fails = "bench:run/test=reset_core"
+
+# H2 register handshake kept through a core reset alone
+[[fault]]
+patch = "tests/cases/faults/h2_handshake_core_reset.patch"
+fails = "bench:run/test=reset_core"
+
+# H3 pick pointer after a winner at the end of its group
+[[fault]]
+patch = "tests/cases/faults/h3_pick_group_end.patch"
+fails = "bench:run/test=pick_order"
+
 # L1 reset through clock gates
 [[fault]]
 patch = "tests/cases/faults/l1_gate_reset.patch"
