@@ -121,7 +121,7 @@ reason = "request flag of the four-phase register handshake, into u_req_sync of 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_bridge/req_write*", "u_reg_bridge/req_addr*", "u_reg_bridge/req_wdata*"]
-reason = "held command, copied once through the command clock gate that the synchronized request flag opens"
+reason = "held command, stable while the request flag is high, copied once at capture through the command clock gate that the synchronized request flag opens and that has no reset term"
 
 # Register-domain reset state, clk_reg to clk_core
 [[crossing]]
@@ -138,7 +138,7 @@ reason = "acknowledge flag of the register handshake, into u_ack_sync of reg_bri
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_block/ack_rdata*"]
-reason = "held read data, sampled into reg_rdata only under the synchronized acknowledge"
+reason = "held read data, loaded only at the edge at which the acknowledge flag rises and held while it is high, a core reset included, since its clock gate has no reset term; sampled into reg_rdata only under the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
 # Mutants that survived the draw with seed 2, caught by the testbench
