@@ -74,4 +74,7 @@ clean run M           global route    +1.6          0.0         +3.9       0    
 clean run M           detailed route  -24.8         -283.9      +0.4       0         0      9,484            clean_run.rst
 probe N, retry        repair stage    -24.8         -226.8      +7.7       0         0      9,525            clean_run.rst
 clean run M           repair stage    -16.4         -104.9      +7.8       0         0      9,529            clean_run.rst
+run N, repaired RTL   placed          +2.7          0.0         -0.1       n/a       n/a    8,917            repair_layout.rst
+run N, repaired RTL   clock tree      -8.4          -8.4        +3.4       n/a       n/a    9,292            repair_layout.rst
+run N, repaired RTL   global route    +4.0          0.0         -1.4       0         n/a    9,579            repair_layout.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

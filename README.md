@@ -26,55 +26,47 @@ runs/run_l_congestion.png.
 
 The design is not signed off, and release 1.0 has not been made.
 
-Clean run M ran the same `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
-fresh clone of commit 370e735, whose flow inputs equal those of run L, on a
-machine that had replaced run L's (runs/clean_run.rst, section 7). It equals
-run L up to placement and differs from the clock stages on, and its repair
-stage ends 16.4 ps short of setup at SS (TNS -104.9 ps, five endpoints in
-bank 4's third stage), with hold at +7.8 ps. The flow repeats on one machine
-at a fixed thread count (probe D, section 7.1), so the closure of run L does
-not carry over to another machine. Run M's `make signoff` was still in its
-finishing stage at commit time, before `signoff run`. The table below still gives run L's
-figures, which no later run has repeated.
+The RTL has three repairs since the last layout (section RTL freeze below,
+doc/design_review.rst, H1 to H3): register reads and writes that meet a core
+reset now end in exactly one of the two outcomes of the interface, section 6,
+and the pick no longer passes over a tenant after a winner at the end of its
+group. Each repair has a bench run that failed before it and passes after it,
+and a fault that takes it out again. The reset inputs must now be held at 1
+through scan shift and capture (interface, section 4). The grant rate with all
+eligible tenants in one bank is measured and listed as a miss: 0.700 at 512
+tenants against the limit of 1.0 (signoff/pending). On commit 6a36666 the
+bench passes 16 of 16 items, coverage is 97.2% of lines and 96.5% of branches,
+and the mutants of the first draw are all caught
+(`signoff run --only lock,design,bench,coverage,mutants`).
 
-Clean run L
-ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
-commit 5196dfe with an empty build folder (runs/clean_run.rst, section 6).
-Every stage was built in that run, and the figures below come from it.
-`signoff run` gave SIGNOFF FAIL: 28 groups passed, and the faults group was
-in error because the L5 fault, which reruns the repair stage, was stopped at
-its 60-minute time-out (21 of 22 faults caught). Of the project's checks,
-every one passed except the clock-layer report (139 of 341 trunk nets, on the
-pending list). Clock skew and insertion now pass (73.2 ps and 345.4 ps at
-SS), since the repair stage trims each clock balance buffer to the fastest
-cell that keeps the earliest sinks at the balance floor (runs/clean_run.rst,
-section 5).
+Run N lays out the repaired RTL (commit 428e235) from an empty build folder on
+this session's machine (runs/repair_layout.rst). It reached global routing with +4.0 ps of setup at SS, -1.4 ps of hold at
+FF and no overflow, and its detailed route was running at commit time.
+No sign-off run
+has been made on the repaired RTL, so the layout figures in the table below
+are still those of clean run L, on the RTL before the repairs, and the
+hand-off views in views/ are run L's.
 
-Commit 61d166b runs the L5 fault on eight threads with every time-out
-doubled, copies the hand-off views of run L into views/ and holds them equal
-to the rebuilt ones with `[[rebuilt]]`. No sign-off run has been made at
-that commit: a `make signoff` on it, with run L's build folder copied, was
-stopped in the views because it could not end in the time left.
+Open: a clean `make signoff` of the repaired RTL, the grant rate with the
+eligible tenants in one bank (pending), the clock-layer rule (139 of 341 trunk
+nets of run L, pending), setup closure of the banks' third stage on a new
+machine (run M), the `[[rebuilt]]` views, release 1.0 with its `--release`
+verdict, the cell count (66% over the first estimate at 512 tenants), and the
+items of Known weaknesses.
 
-Open: the clock-layer rule (139 of 341 trunk nets of run L, three attempts
-recorded, on the pending list), the faults group with the L5 fault's longer
-time-out, a sign-off run with the `[[rebuilt]]` views, release 1.0 with its
-`--release` verdict, the cell count (66% over the first estimate at 512
-tenants), and the items of Known weaknesses. The RTL is frozen at commit
-842c881 (section RTL freeze below).
-
-The figures below come from clean run L at commit 5196dfe, unless another run is named.
+The layout and sign-off figures below come from clean run L at commit 5196dfe, on the RTL before the
+repairs; the bench figures come from the commit named in their row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Grant rate with at least eight eligible tenants | 1.0 | 1.0 | sign-off bench, run L |
+| Grant rate with at least eight eligible tenants, lowest of the workload and one-bank runs | 1.0 | 0.700 (workload 1.0), pending | bench, commit 6a36666 |
 | Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | sign-off bench, run L |
-| Bench runs | all pass | 15 of 15 items | sign-off bench, run L |
-| Coverage of lines and branches | 90% | 98.0% of lines, 97.0% of branches | sign-off coverage, run L |
-| Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | sign-off mutants, run L |
+| Bench runs | all pass | 16 of 16 items | bench, commit 6a36666 |
+| Coverage of lines and branches | 90% | 97.2% of lines, 96.5% of branches | coverage, commit 6a36666 |
+| Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | mutants, commit 6a36666 |
 | Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2` with the tests of commit 6af9228; tests/proofs/run.py |
 | Gates whose inputs are all tied | none | 0 in the synthesized and final netlists | scripts/tied_gates.py, run L |
-| Review fixes removed one at a time | each caught | 21 of 22 caught, L5 stopped at its time-out | sign-off faults, run L |
+| Review fixes removed one at a time | each caught | 21 of 22 caught, L5 stopped at its time-out; the three new faults H1 to H3 fail their runs | sign-off faults, run L; bench with each patch at f68bab5 |
 | Setup, func, SS / TT / FF | 0 ps | +10.1 / +219.2 / +297.4 ps | sign-off slack, run L |
 | Hold, func, SS / TT / FF | 0 ps | +19.4 / +13.9 / +8.0 ps | sign-off slack, run L |
 | Setup, shift, SS / TT / FF | 0 ps | +1,004.1 / +1,089.6 / +1,128.3 ps | sign-off slack, run L |
@@ -93,10 +85,10 @@ The figures below come from clean run L at commit 5196dfe, unless another run is
 | LVS | clean | pass | sign-off lvs, run L |
 | Scan chains | 8 + 1, within one flop | 747 (x2), 746 (x6), 85; flush passes | scripts/scan_flush, run L |
 | No unknown control output after reset | none | RTL, synthesized and final netlists pass | scripts/reset_xcheck, run L |
-| Pick stage logic depth, RVT, slow corner | within the cycle budget | +132.6 ps at 1,024 tenants | scripts/pick_timing, run L |
+| Pick stage logic depth, RVT, slow corner | within the cycle budget | +124.9 ps at 1,024 tenants | scripts/pick_timing, commit 428e235 |
 | Timing models against the block | within 1.0 ps | 228 of 228 items at SS and at FF | make views-check, run L |
 | Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
-| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,609 | sign-off size, run L |
+| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,902 | sign-off size, commit 6a36666 |
 | Cells, placed and repaired | plan about 49,000 | 80,263 | views netlist, run L |
 | Die area, aspect ratio | 20,612 to 20,613 um2, 1.99 to 2.01 | 20,612.6 um2, 2.0 | sign-off goals, run L |
 | Utilization, repaired | n/a | 61.41% | repair stage, run L |
@@ -112,10 +104,12 @@ clock balance buffers.
 
 ## RTL freeze
 
-The RTL in rtl/ is frozen as it stands at commit 842c881. The last change before the freeze
-(runs/cts_balance.rst) lets the ingress decide its own acknowledge, because the path through
-the far bank missed setup by 111.8 ps after global routing. Later RTL changes need a reason from
-a report, a review or a failing test.
+The RTL in rtl/ was frozen at commit 842c881, and later changes need a reason from a report, a
+review or a failing test. Three repairs have been made since, each with a run of the bench that
+failed before it (doc/design_review.rst, H1 to H3): the held read data of the register port is
+no longer reloaded during a core reset, the core side of the register handshake outlives a core
+reset alone so that each access ends exactly once, and the pick searches from the winner plus 1
+after a winner at the end of its group. The RTL stands at commit 428e235.
 
 The die outline follows from the 52% starting utilization of the frozen netlist, as the
 floorplan stage derives it:
@@ -159,9 +153,17 @@ floorplan stage derives it:
 - The routed stage of the netlist with constants propagated reads -30.2 ps of setup and
   -22.6 ps of hold before the repair stage in run L, against -23.6 ps and -4.9 ps in run G,
   and the clock balance places 90 delay buffers against 39.
-- A bank hold can cost a pick slot while eight or more tenants are eligible (specification,
-  section 12.2), so the grant rate of 1.0 is measured on the workload, not guaranteed in
-  every cycle.
+- The grant rate misses one grant per cycle when the eligible tenants lie in one bank: 0.700
+  at 512 tenants with twelve tenants of one bank kept backlogged by enqueues, and 0.875 with
+  no enqueues while measured (0.600 and 0.750 at 1,024 tenants), against 1.0 on the
+  workload spread over the banks (specification, section 12.2; signoff/pending). A bank
+  starts one operation per cycle, and its sweep and enqueues take the slots that its grants
+  would need.
+- Power-up and the end of a scan test need both reset inputs low together for 30 ns with
+  both clocks running (interface, section 1.4). The four-state reset check reads an unknown
+  state as no reset, so it does not show a shorter overlap.
+- Both reset inputs must be held at 1 through scan shift and capture, so ATPG cannot test the
+  reset paths; no mode times the reset inputs through the test bypass.
 - The second mutant draw (`--seed 2`) now catches 29 of 30 and 20 of 20. The survivor, the
   clock gate of counter 4 with its test pin inverted, changes no output, which
   tests/proofs/run.py proves; it also proves the bank init-guard mutant, which the sign-off's
