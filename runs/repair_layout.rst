@@ -110,11 +110,15 @@ Stage               WNS (ps)    TNS (ps)    Hold (ps)  Utilization  Cell area   
 Placed              +2.7        0.0         -0.1       58.22%       8,917.0     -2.7 / +0.2
 Clock tree          -8.4        -8.4        +3.4       60.16%       9,292.1     -12.0 / -0.9
 Global route        +4.0        0.0         -1.4       61.65%       9,578.8     -4.2 / -15.8
+Detailed route,     -18.2       -193.2      -0.2       61.65%       9,578.8     -30.2 / -22.6
+extracted
 ==================  ==========  ==========  =========  ===========  ==========  ====================
 
 Global routing ended with no overflow (37.15% of the routing resource used)
 and all 252 clock trunk guides on M6 and M7. The stages took 1,310 s
-(placement), 269 s and 1,284 s (clock tree) and 1,975 s (global route).
+(placement), 269 s and 1,284 s (clock tree), 1,975 s (global route) and
+3,159 s (detailed route, 0 violations). The detailed-route figures are those
+that the repair stage reads on extracted wires before its first change.
 
 After placement and after the clock tree the worst setup paths run again from
 a bank's rate-class index through the replenish unit and back to that bank's
@@ -124,7 +128,8 @@ at 331.1 ps of clock insertion and is captured at 257.9 ps.
 The placed design is shown in runs/place_run_n.png, drawn by
 flow/place_image.py from the placed DEF of run N.
 
-The detailed route was running when this record was written.
+The repair stage was running when this record was written, so run N has no
+repaired, finished or signed-off figures.
 
 5. Not run
 ==========

@@ -77,4 +77,5 @@ clean run M           repair stage    -16.4         -104.9      +7.8       0    
 run N, repaired RTL   placed          +2.7          0.0         -0.1       n/a       n/a    8,917            repair_layout.rst
 run N, repaired RTL   clock tree      -8.4          -8.4        +3.4       n/a       n/a    9,292            repair_layout.rst
 run N, repaired RTL   global route    +4.0          0.0         -1.4       0         n/a    9,579            repair_layout.rst
+run N, repaired RTL   detailed route  -18.2         -193.2      -0.2       0         0      9,579            repair_layout.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

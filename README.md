@@ -40,10 +40,12 @@ and the mutants of the first draw are all caught
 (`signoff run --only lock,design,bench,coverage,mutants`).
 
 Run N lays out the repaired RTL (commit 428e235) from an empty build folder on
-this session's machine (runs/repair_layout.rst). It reached global routing with +4.0 ps of setup at SS, -1.4 ps of hold at
-FF and no overflow, and its detailed route was running at commit time.
-No sign-off run
-has been made on the repaired RTL, so the layout figures in the table below
+the machine that replaced run M's (runs/repair_layout.rst). Global routing
+ended with +4.0 ps of setup at SS, -1.4 ps of hold at FF and no overflow, and
+the detailed route with 0 violations and, on extracted wires, -18.2 ps of
+setup (TNS -193.2 ps) and -0.2 ps of hold, ahead of runs L and M at the same
+stage. Its repair stage was running at commit time. No sign-off run has been
+made on the repaired RTL, so the layout figures in the table below
 are still those of clean run L, on the RTL before the repairs, and the
 hand-off views in views/ are run L's.
 
