@@ -112,6 +112,7 @@ Clock tree          -8.4        -8.4        +3.4       60.16%       9,292.1     
 Global route        +4.0        0.0         -1.4       61.65%       9,578.8     -4.2 / -15.8
 Detailed route,     -18.2       -193.2      -0.2       61.65%       9,578.8     -30.2 / -22.6
 extracted
+Repair pass 1       -24.2       -196.3      +6.0       61.77%       9,603.6     n/a
 ==================  ==========  ==========  =========  ===========  ==========  ====================
 
 Global routing ended with no overflow (37.15% of the routing resource used)
@@ -128,8 +129,14 @@ at 331.1 ps of clock insertion and is captured at 257.9 ps.
 The placed design is shown in runs/place_run_n.png, drawn by
 flow/place_image.py from the placed DEF of run N.
 
-The repair stage was running when this record was written, so run N has no
-repaired, finished or signed-off figures.
+The repair stage was run by hand with openroad on flow/eco.tcl, since a
+make call would have run synthesis again first. Its first pass changed 420
+cells, moved 106 and routed the 532 nets that lost their wires with 0
+violations in 44 minutes. No pin without access point (DRT-1231) was met, so
+the block was not routed afresh. Setup read -24.2 ps after that pass, as the
+first pass of run M read worse than its routed stage too. The session ended
+during the second pass, so run N has no repaired, finished or signed-off
+figures.
 
 5. Not run
 ==========

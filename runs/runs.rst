@@ -78,4 +78,5 @@ run N, repaired RTL   placed          +2.7          0.0         -0.1       n/a  
 run N, repaired RTL   clock tree      -8.4          -8.4        +3.4       n/a       n/a    9,292            repair_layout.rst
 run N, repaired RTL   global route    +4.0          0.0         -1.4       0         n/a    9,579            repair_layout.rst
 run N, repaired RTL   detailed route  -18.2         -193.2      -0.2       0         0      9,579            repair_layout.rst
+run N, repaired RTL   repair pass 1   -24.2         -196.3      +6.0       0         0      9,604            repair_layout.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

@@ -44,8 +44,10 @@ the machine that replaced run M's (runs/repair_layout.rst). Global routing
 ended with +4.0 ps of setup at SS, -1.4 ps of hold at FF and no overflow, and
 the detailed route with 0 violations and, on extracted wires, -18.2 ps of
 setup (TNS -193.2 ps) and -0.2 ps of hold, ahead of runs L and M at the same
-stage. Its repair stage was running at commit time. No sign-off run has been
-made on the repaired RTL, so the layout figures in the table below
+stage. The first of the three repair passes routed clean without a pin lacking
+an access point and read -24.2 ps of setup and +6.0 ps of hold, and the
+stage had not ended at commit time. No sign-off run has been made on the
+repaired RTL, so the layout figures in the table below
 are still those of clean run L, on the RTL before the repairs, and the
 hand-off views in views/ are run L's.
 
