@@ -134,8 +134,8 @@ make call would have run synthesis again first. Its first pass changed 420
 cells, moved 106 and routed the 532 nets that lost their wires with 0
 violations in 44 minutes. No pin without access point (DRT-1231) was met, so
 the block was not routed afresh. Setup read -24.2 ps after that pass, as the
-first pass of run M read worse than its routed stage too. The session ended
-during the second pass, so run N has no repaired, finished or signed-off
+first pass of run M read worse than its routed stage too. The run was stopped during the
+second pass, so run N has no repaired, finished or signed-off
 figures.
 
 5. Not run
