@@ -97,8 +97,7 @@ acknowledge of IDLE. The power-up rule of 30 ns is now stated at the pins.
 4. Run N, layout of the repaired RTL
 ====================================
 
-Run N ran the flow of commit 428e235 from an empty build folder on this
-session's machine, on 8 threads to the clock tree and on 12 from global
+Run N ran the flow of commit 428e235 from an empty build folder on the machine that replaced run M's, on 8 threads to the clock tree and on 12 from global
 routing on. Setup is read at SS and hold at FF.
 
 The stage figures are given in the following table. Run L's figures, on
