@@ -11,15 +11,10 @@ and scan enter on the south edge. The ports, handshakes and register map are
 given in the interface document, and the behaviour and its bounds in the
 specification.
 
-The measured figures in the tables below come from run G of the run record
-"Repair stage repeated: trunk layers, constant gates, wire slews", the run that
-signed off, and from the views that ``make views`` built from its routed
-database. The views now kept in ``views/`` come from the final database of
-clean run L of the run record "Clean runs of make signoff, one commit", whose
-clock figures at SS are 73.2 ps of skew and 345.4 ps of insertion, and whose
-timing models agree with the block within 1.0 ps at SS and FF. The tables
-below have not yet been renewed from run L. Limits and budgets are those of
-the specification.
+The measured figures below come from run N of the run record "Register Access
+and Pick Repairs, and Their Layout", the layout of the repaired RTL, and from
+the views that ``make views`` built from its final database, which are the
+views kept in ``views/``. Limits and budgets are those of the specification.
 
 1. Hand-off views
 =================
@@ -103,8 +98,8 @@ report. The check gave the following results.
 ======  ==============  ================================================  =======
 Model   Items compared  Largest difference                                Verdict
 ======  ==============  ================================================  =======
-SS      228             -0.44 ps, clock to output of ``grant_tenant[6]``  PASS
-FF      228             -0.39 ps, clock to output of ``grant_tenant[6]``  PASS
+SS      228             -0.35 ps, clock to output of ``grant_bytes[7]``   PASS
+FF      228             -0.30 ps, clock to output of ``grant_bytes[7]``   PASS
 ======  ==============  ================================================  =======
 
 2. Outline and placement
@@ -241,8 +236,8 @@ budget. The mean arrivals are as follows.
 ==========  ========  ========
 Clock       SS        FF
 ==========  ========  ========
-clk_core    264.4 ps  158.4 ps
-clk_reg     75.5 ps   49.3 ps
+clk_core    257.7 ps  153.7 ps
+clk_reg     74.3 ps   48.7 ps
 ==========  ========  ========
 
 4.2 What the block uses
@@ -256,15 +251,15 @@ model, at the loads of section 4.1.
 ==================  ===============  ========  ========
 Group               Arc              SS        FF
 ==================  ===============  ========  ========
-enqueue inputs      setup            153.3 ps  59.7 ps
-enqueue inputs      hold             170.4 ps  110.5 ps
-``grant_ready``     setup            142.1 ps  50.1 ps
-``grant_ready``     hold             179.2 ps  108.9 ps
-register inputs     setup            129.1 ps  59.3 ps
-register inputs     hold             31.6 ps   25.9 ps
-``enq_ready``       clock to output  863.6 ps  205.8 ps
-grant outputs       clock to output  815.1 ps  205.4 ps
-register outputs    clock to output  396.8 ps  104.3 ps
+enqueue inputs      setup            148.5 ps  57.3 ps
+enqueue inputs      hold             150.1 ps  99.8 ps
+``grant_ready``     setup            119.3 ps  41.6 ps
+``grant_ready``     hold             175.8 ps  107.5 ps
+register inputs     setup            120.5 ps  53.3 ps
+register inputs     hold             34.8 ps   25.1 ps
+``enq_ready``       clock to output  762.8 ps  215.5 ps
+grant outputs       clock to output  758.7 ps  202.5 ps
+register outputs    clock to output  400.8 ps  102.8 ps
 ==================  ===============  ========  ========
 
 The hold requirements include the clock insertion of the block. They are met
@@ -277,12 +272,12 @@ at SS and hold at FF.
 ==================  ===========  ========  ========================================
 Group               Setup, SS    Hold, FF  Worst pins
 ==================  ===========  ========  ========================================
-enqueue inputs      268.2 ps     26.9 ps   ``enq_valid``
-``enq_ready``       144.8 ps     52.6 ps   ``enq_ready``
-``grant_ready``     154.4 ps     28.5 ps   ``grant_ready``
-grant outputs       68.2 ps      52.2 ps   ``grant_valid``, ``grant_tenant[2]``
-register inputs     5,751.3 ps   10.8 ps   ``reg_req``, ``reg_addr[0]``
-register outputs    5,652.4 ps   51.8 ps   ``reg_ack``, ``reg_rdata[10]``
+enqueue inputs      278.6 ps     32.7 ps   ``enq_valid``, ``enq_tenant[9]``
+``enq_ready``       240.0 ps     67.1 ps   ``enq_ready``
+``grant_ready``     182.8 ps     25.0 ps   ``grant_ready``
+grant outputs       119.0 ps     54.2 ps   ``grant_valid``, ``grant_tenant[2]``
+register inputs     5,761.1 ps   11.2 ps   ``reg_req``, ``reg_wdata[5]``
+register outputs    5,647.3 ps   50.7 ps   ``reg_ack``, ``reg_rdata[19]``
 ==================  ===========  ========  ========================================
 
 ``enq_ready`` and ``grant_valid`` are gated by the core domain reset
@@ -315,9 +310,9 @@ and FF are given for reference.
 ======  =====================  =====================  =======  =========  =======
 Corner  Register clock pins    SRAM clock pins        Skew     Insertion  Verdict
 ======  =====================  =====================  =======  =========  =======
-SS      277.0 to 343.2 ps      279.8 to 326.8 ps      66.2 ps  343.2 ps   PASS
-TT      196.7 to 249.0 ps      198.6 to 230.9 ps      52.3 ps  249.0 ps   PASS
-FF      158.0 to 206.0 ps      159.3 to 185.1 ps      48.0 ps  206.0 ps   PASS
+SS      282.3 to 337.0 ps      305.4 to 316.6 ps      54.7 ps  337.0 ps   PASS
+TT      197.2 to 243.8 ps      214.8 to 224.0 ps      46.5 ps  243.8 ps   PASS
+FF      157.1 to 200.1 ps      171.5 to 179.3 ps      43.0 ps  200.1 ps   PASS
 ======  =====================  =====================  =======  =========  =======
 
 The models carry the insertion of both clocks as clock-tree arcs on the clock
@@ -328,8 +323,8 @@ cell at the pin, and the minimum takes the early clock derate.
 ==========  ========  ========  ========  ========
 Clock       SS min    SS max    FF min    FF max
 ==========  ========  ========  ========  ========
-clk_core    208.4 ps  325.4 ps  127.9 ps  197.9 ps
-clk_reg     62.3 ps   102.6 ps  41.7 ps   68.1 ps
+clk_core    211.9 ps  319.5 ps  126.8 ps  192.2 ps
+clk_reg     61.9 ps   96.1 ps   41.7 ps   62.1 ps
 ==========  ========  ========  ========  ========
 
 6. Resets and the register port
@@ -447,10 +442,10 @@ instance draws the following.
 Group              Power
 =================  ==========
 SRAM macros        51.50 mW
-clock network      1.98 mW
+clock network      1.97 mW
 sequential         1.83 mW
-combinational      2.13 mW
-total              57.45 mW
+combinational      2.12 mW
+total              57.42 mW
 =================  ==========
 
 9. IR drop
@@ -478,12 +473,12 @@ The open points that matter at the chip level have the following figures.
 =========================================================  ==============================
 Item                                                       Figure
 =========================================================  ==============================
-clock trunk nets with wire below M6 beyond the via stacks  119 of 292, 3 of them on
+clock trunk nets with wire below M6 beyond the via stacks  102 of 282, 1 of them on
                                                            clk_reg
-the same, ``clk_core`` alone                               116 of 286
-excess below M6 per failing ``clk_core`` net               1.07 um at the median,
-                                                           5.83 um at most
-largest excess on a ``clk_reg`` trunk net                  12.74 um
+the same, ``clk_core`` alone                               101 of 276
+excess below M6 per failing ``clk_core`` net               0.95 um at the median,
+                                                           6.75 um at most
+largest excess on a ``clk_reg`` trunk net                  0.87 um
 DRC windows checked by sign-off                            47 of 231
 =========================================================  ==============================
 
@@ -493,10 +488,8 @@ DRC windows checked by sign-off                            47 of 231
   delay buffer and the buffers that it drives on M2 to M4 alone, off the route
   guides, which pass. Timing, skew and insertion were measured on the wires as
   routed.
-- ``views/clock_summary.txt`` was written before the clock-layer report counted
-  ``clk_reg``, so it gives the ``clk_core`` count alone. Sign-off does not yet
-  compare the files in ``views/`` with rebuilt ones, so a later run must
-  refresh them with ``make views-update``.
+- ``views/clock_summary.txt`` counts the trunk nets of both clocks together,
+  although its text names ``clk_core`` alone.
 - The issue rate falls below one grant per cycle when the eligible tenants
   lie in one bank: 0.700 at 512 tenants and 0.600 at 1,024 with twelve
   tenants of one bank kept backlogged by enqueues, and 0.875 and 0.750 with no
@@ -511,6 +504,3 @@ DRC windows checked by sign-off                            47 of 231
   the IR drop are estimates (section 1.1).
 - Sign-off's DRC ran on the windows that it drew, and the other windows have
   not been checked.
-- The signed-off design comes from a repair stage rerun on a routed stage built
-  at an earlier commit, whose inputs have the same content. A full
-  ``make signoff`` from one commit has not been run since.
