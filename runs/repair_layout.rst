@@ -112,6 +112,8 @@ Global route        +4.0        0.0         -1.4       61.65%       9,578.8     
 Detailed route,     -18.2       -193.2      -0.2       61.65%       9,578.8     -30.2 / -22.6
 extracted
 Repair pass 1       -24.2       -196.3      +6.0       61.77%       9,603.6     n/a
+Repair pass 2       +9.5        0.0         +7.4       61.81%       9,609.5     n/a
+Repair stage        +9.7        0.0         +7.7       61.81%       9,610.6     +10.1 / +8.0
 ==================  ==========  ==========  =========  ===========  ==========  ====================
 
 Global routing ended with no overflow (37.15% of the routing resource used)
@@ -128,18 +130,92 @@ at 331.1 ps of clock insertion and is captured at 257.9 ps.
 The placed design is shown in runs/place_run_n.png, drawn by
 flow/place_image.py from the placed DEF of run N.
 
-The repair stage was run by hand with openroad on flow/eco.tcl, since a
-make call would have run synthesis again first. Its first pass changed 420
+The repair stage was first run by hand with openroad on flow/eco.tcl, since
+a make call would have run synthesis again first. Its first pass changed 420
 cells, moved 106 and routed the 532 nets that lost their wires with 0
 violations in 44 minutes. No pin without access point (DRT-1231) was met, so
 the block was not routed afresh. Setup read -24.2 ps after that pass, as the
-first pass of run M read worse than its routed stage too. The run was stopped during the
-second pass, so run N has no repaired, finished or signed-off
-figures.
+first pass of run M read worse than its routed stage too. That session ended
+during the second pass.
 
-5. Not run
+In the next session on the same machine and build folder, ``make -j4
+views-update THREADS=12`` followed by ``make signoff THREADS=12
+SIGNOFF_ARGS=--record`` ran the repair stage again from the routed stage; the
+synthesized netlist came out with the same content, so no earlier stage was
+redone. The first pass repeated the hand run exactly (420 cells changed, 106
+moved, 532 nets routed again, 0 violations). In each pass the setup repair
+reads about +10 ps at its end, with the nets it changed taken as wires of no
+length, and the extracted wires of the rerouted nets then decide the result:
+
+=======  ==================  =====  =====  ===========  ==============  ==========
+Pass     Repair's own WNS    Cells  Moved  Nets routed  Route result    Extracted
+=======  ==================  =====  =====  ===========  ==============  ==========
+1        -29.1 to +10.4 ps   420    106    532          0 violations    -24.2 ps
+2        -24.2 to +10.1 ps   121    56     188          0 violations    +9.5 ps
+3        n/a                 16     3      18           0 violations    +9.7 ps
+=======  ==================  =====  =====  ===========  ==============  ==========
+
+After the first pass the worst paths were again those of one bank, bank 5:
+from ``rc_index[1]`` through four buffers to the replenish unit's rate-class
+mux and back through two more to ``b3_guar`` and ``b3_word``, 1,177 ps of
+data against a capture clock 21 ps earlier than the launch clock past their
+common buffer (report of the pass-1 database, read with the slow corner). The
+second pass's setup repair resized 42 cells (12 to a larger size, 30 to a
+faster threshold voltage) and its hold repair inserted 21 buffers; the setup repair could not buffer the
+``rc_index`` nets (RSZ-0075 for their drivers, 76 times in the stage's log).
+The repair stage took 5,325 s on 12 threads and the finishing stage 207 s.
+
+The finished layout is shown in runs/layout_run_n.png (flow/layout_image.py),
+the routed view in runs/run_n_route.png and the congestion map of the global
+route in runs/run_n_congestion.png, all drawn by ``make signoff`` from run N's
+final database.
+
+5. Sign-off of run N
+====================
+
+``make signoff`` ran ``signoff run signoff/ivory_sch.toml -j 12 --record`` on
+run N's build after the views. The figures it gave are listed in the
+following table, with those of run L beside them.
+
+==============================  ==========================  ==========================
+Item                            Run N                       Run L
+==============================  ==========================  ==========================
+Setup, func, SS / TT / FF       +9.7 / +259.5 / +325.2 ps   +10.1 / +219.2 / +297.4 ps
+Hold, func, SS / TT / FF        +20.2 / +14.5 / +7.7 ps     +19.4 / +13.9 / +8.0 ps
+Worst data transition           107.7 ps                    108 ps
+Clock transition (TT)           51.0 ps                     44.9 ps
+Static IR drop, VDD / VSS       1.195% / 0.994%             1.195% / 0.994%
+Power at the workload (TT)      57.42 mW                    57.47 mW
+Placed cells                    81,115                      80,263
+Routed wire                     590,974 um                  587,672 um
+Faults                          22 of 25 caught             L5 at its time-out
+==============================  ==========================  ==========================
+
+Every group passed except two. The goals were open on the pending grant rate
+(0.6997). The faults group caught 22 of its 25 faults, the L5 fault included,
+whose build reran one repair pass on eight threads in the copy of the
+project. The other three, the new faults H1 to H3, stopped in error::
+
+    error h1_read_data_reset_term: tests/cases/faults/h1_read_data_reset_term.patch must say in its first lines that it is a deliberate test bug
+    SIGNOFF FAIL ivory_sch (not signed off): 28 passed; failed: faults; open: goals; not applicable: frozen, antenna, levels, record
+
+Commit 28795fb gives each of the three patches a first paragraph that names
+it a deliberate test bug, and commits the views that ``make views-update``
+had written from run N. ``signoff run signoff/ivory_sch.toml -j 12 --record``
+then ran again on the same build. That run had not ended
+when this record was written.
+
+The project's own checks of the finished design, run by the same ``make
+signoff``, all passed but the clock-layer rule: 102 of 282 trunk nets leave
+M6 and M7 (pending; 252 of 252 route guides pass). Clock skew at SS is 54.7 ps
+and insertion 337.0 ps, the SLVT share 26.0%, and the timing models agree with
+the block within 0.35 ps at SS and 0.30 ps at FF on 228 items each.
+
+6. Not run
 ==========
 
-No ``signoff run`` of the repaired RTL was made, so crossings, equivalence,
-gate-level simulation, timing with extracted parasitics, the physical checks
-and the faults group have not judged it. The hand-off views were not rebuilt.
+No ``signoff run --release`` was made, since the grant rate in one bank is
+pending and the release bars allow nothing open. Run N was not repeated from
+an empty build folder after the repair stage, so its figures come from one
+build that was made over two sessions on one machine, with the repair stage
+run again from the routed stage by make.

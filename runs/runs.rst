@@ -79,4 +79,6 @@ run N, repaired RTL   clock tree      -8.4          -8.4        +3.4       n/a  
 run N, repaired RTL   global route    +4.0          0.0         -1.4       0         n/a    9,579            repair_layout.rst
 run N, repaired RTL   detailed route  -18.2         -193.2      -0.2       0         0      9,579            repair_layout.rst
 run N, repaired RTL   repair pass 1   -24.2         -196.3      +6.0       0         0      9,604            repair_layout.rst
+run N, repaired RTL   repair pass 2   +9.5          0.0         +7.4       0         0      9,610            repair_layout.rst
+run N, repaired RTL   repair stage    +9.7          0.0         +7.7       0         0      9,611            repair_layout.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

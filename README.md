@@ -10,101 +10,94 @@ surplus bandwidth is shared by weighted round robin on deficit. The block is clo
 The specification is doc/spec.rst, the ports and registers are in doc/interface.rst, the review
 table is doc/design_review.rst and the integration notes are doc/integration.rst.
 
-![Final layout of clean run L: cells by unit, SRAM macros, regions and clock trunk](runs/layout_run_l.png)
+![Final layout of run N: cells by unit, SRAM macros, regions and clock trunk](runs/layout_run_n.png)
 
-The picture, drawn by flow/layout_image.py from the final database of clean run L
-(runs/clean_run.rst, section 6), shows the placed cells coloured by unit, the eight
+The picture, drawn by flow/layout_image.py from the final database of run N
+(runs/repair_layout.rst, section 4), shows the placed cells coloured by unit, the eight
 SRAM macros in pairs flush with the north and south edges of the outer
 regions, the region outlines, and the clock trunk wires on M6 and M7. The
 ingress and the grant queue sit in strips of their own at the west and east
 edges, bank logic in the channels and in front of the pin edges, and the
 bitmaps, pick trees and replenish in the centre. The routed view and the
-congestion map of the same run are runs/run_l_route.png and
-runs/run_l_congestion.png.
+congestion map of the same run are runs/run_n_route.png and
+runs/run_n_congestion.png.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
+The design is not signed off, and release 1.0 has not been made: the grant
+rate with all eligible tenants in one bank misses its limit (0.700 against 1.0,
+signoff/pending), so `signoff run --release` cannot pass, and the clock trunks
+leave M6 and M7 on 102 of 282 nets (pending).
 
-The RTL has three repairs since the last layout (section RTL freeze below,
-doc/design_review.rst, H1 to H3): register reads and writes that meet a core
-reset now end in exactly one of the two outcomes of the interface, section 6,
-and the pick no longer passes over a tenant after a winner at the end of its
-group. Each repair has a bench run that failed before it and passes after it,
-and a fault that takes it out again. The reset inputs must now be held at 1
-through scan shift and capture (interface, section 4). The grant rate with all
-eligible tenants in one bank is measured and listed as a miss: 0.700 at 512
-tenants against the limit of 1.0 (signoff/pending). On commit 6a36666 the
-bench passes 16 of 16 items, coverage is 97.2% of lines and 96.5% of branches,
-and the mutants of the first draw are all caught
-(`signoff run --only lock,design,bench,coverage,mutants`).
+Run N lays out the RTL of commit 428e235, with the three repairs of the
+register handshake and the pick (doc/design_review.rst, H1 to H3), from an
+empty build folder. On commit 6462917, `make views-update` and `make signoff
+THREADS=12 SIGNOFF_ARGS=--record` ran its repair and finishing stages, the
+hand-off views and the sign-off. The repair stage ended at +9.7 ps of setup at SS and +7.7 ps of hold
+at FF, with 0 routing violations after each of its three passes. Every
+sign-off group passed except the goals, which are open on the pending grant
+rate, and the faults, which stopped three new fault patches in error because
+their first lines did not call them deliberate test bugs, so the verdict was
+SIGNOFF FAIL. Commit 28795fb adds those lines and the views of run N. No
+sign-off run of commit 28795fb has ended yet.
 
-Run N lays out the repaired RTL (commit 428e235) from an empty build folder on
-the machine that replaced run M's (runs/repair_layout.rst). Global routing
-ended with +4.0 ps of setup at SS, -1.4 ps of hold at FF and no overflow, and
-the detailed route with 0 violations and, on extracted wires, -18.2 ps of
-setup (TNS -193.2 ps) and -0.2 ps of hold, ahead of runs L and M at the same
-stage. The first of the three repair passes routed clean without a pin lacking
-an access point and read -24.2 ps of setup and +6.0 ps of hold, and the
-stage had not ended at commit time. No sign-off run has been made on the
-repaired RTL, so the layout figures in the table below
-are still those of clean run L, on the RTL before the repairs, and the
-hand-off views in views/ are run L's.
+The project's own checks of the finished design in the same `make signoff`
+all passed except the clock-layer rule (pending): scan flush, the four-state
+reset check on the RTL and both netlists, SLVT share, clock skew and
+insertion, the route guides of the clock trunks, pick-stage timing, tied
+gates, the equivalence proofs, the floorplan check, the timing models of the
+views, and the failure case of each.
 
-Open: a clean `make signoff` of the repaired RTL, the grant rate with the
-eligible tenants in one bank (pending), the clock-layer rule (139 of 341 trunk
-nets of run L, pending), setup closure of the banks' third stage on a new
-machine (run M), the `[[rebuilt]]` views, release 1.0 with its `--release`
-verdict, the cell count (66% over the first estimate at 512 tenants), and the
-items of Known weaknesses.
+Open: the grant rate with the eligible tenants in one bank (pending), the
+clock-layer rule (pending), release 1.0 with its `--release` verdict, the cell
+count (66% over the first estimate at 512 tenants), and the items of Known
+weaknesses.
 
-The layout and sign-off figures below come from clean run L at commit 5196dfe, on the RTL before the
-repairs; the bench figures come from the commit named in their row.
+The layout and sign-off figures below come from run N (RTL of commit 428e235,
+flow of commit 6462917); the bench figures come from the commit named in their
+row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Grant rate with at least eight eligible tenants, lowest of the workload and one-bank runs | 1.0 | 0.700 (workload 1.0), pending | bench, commit 6a36666 |
-| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | sign-off bench, run L |
-| Bench runs | all pass | 16 of 16 items | bench, commit 6a36666 |
-| Coverage of lines and branches | 90% | 97.2% of lines, 96.5% of branches | coverage, commit 6a36666 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | mutants, commit 6a36666 |
+| Grant rate with at least eight eligible tenants, lowest of the workload and one-bank runs | 1.0 | 0.700 (workload 1.0), pending | bench, commit 6a36666; sign-off goals, run N |
+| Enqueue to first grant, idle tenant | at most 13 cycles | 11 cycles | sign-off bench, run N |
+| Bench runs | all pass | 16 of 16 items | bench, commit 6a36666; sign-off bench, run N |
+| Coverage of lines and branches | 90% | 97.2% of lines, 96.5% of branches | coverage, commit 6a36666; sign-off coverage, run N |
+| Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | mutants, commit 6a36666; sign-off mutants, run N |
 | Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2` with the tests of commit 6af9228; tests/proofs/run.py |
-| Gates whose inputs are all tied | none | 0 in the synthesized and final netlists | scripts/tied_gates.py, run L |
-| Review fixes removed one at a time | each caught | 21 of 22 caught, L5 stopped at its time-out; the three new faults H1 to H3 fail their runs | sign-off faults, run L; bench with each patch at f68bab5 |
-| Setup, func, SS / TT / FF | 0 ps | +10.1 / +219.2 / +297.4 ps | sign-off slack, run L |
-| Hold, func, SS / TT / FF | 0 ps | +19.4 / +13.9 / +8.0 ps | sign-off slack, run L |
-| Setup, shift, SS / TT / FF | 0 ps | +1,004.1 / +1,089.6 / +1,128.3 ps | sign-off slack, run L |
-| Hold, shift, SS / TT / FF | 0 ps | +19.4 / +13.9 / +8.0 ps | sign-off slack, run L |
-| Data transition | 120 ps | no pin over at SS, TT or FF (worst 108 ps) | sign-off electrical, run L |
-| Ports behind a buffer | every port | pass | sign-off electrical, run L |
-| Clock transition, port skew | 60 ps, 62.5 ps | 44.9 ps, 26.1 ps | sign-off clocks, run L |
-| Clock skew at every sink, SRAM pins included, SS | 80 ps | 73.2 ps | scripts/clock_skew.tcl, extracted, run L |
-| Clock insertion at every sink, SS | 350 ps | 345.4 ps | scripts/clock_skew.tcl, extracted, run L |
-| Clock trunks on M6 and M7, routed | no length below M6 | 139 of 341 trunk nets of both clocks leave M6 and M7 (1.05 um median, 5.52 um at most) | scripts/clock_layers.tcl, run L |
-| Clock trunks on M6 and M7, route guides | no run below M6 | 251 of 251 pass | scripts/clock_layers.tcl, guides, run L |
-| Static IR drop, VDD / VSS | 2% | 1.195% / 0.994% | sign-off ir, run L |
-| SLVT share | at most 35% | 25.7% of instances | scripts/slvt_share.py, run L |
-| Routing | no violation | pass, 0 violations after the detailed route and each repair pass | sign-off routing, run L |
-| DRC | clean | pass | sign-off drc, run L |
-| LVS | clean | pass | sign-off lvs, run L |
-| Scan chains | 8 + 1, within one flop | 747 (x2), 746 (x6), 85; flush passes | scripts/scan_flush, run L |
-| No unknown control output after reset | none | RTL, synthesized and final netlists pass | scripts/reset_xcheck, run L |
-| Pick stage logic depth, RVT, slow corner | within the cycle budget | +124.9 ps at 1,024 tenants | scripts/pick_timing, commit 428e235 |
-| Timing models against the block | within 1.0 ps | 228 of 228 items at SS and at FF | make views-check, run L |
+| Gates whose inputs are all tied | none | 0 in the synthesized and final netlists | scripts/tied_gates.py, run N |
+| Review fixes removed one at a time | each caught | 22 of 25 caught in run N, L5 included; H1 to H3 stopped in error on their patch headers, now added | sign-off faults, run N |
+| Setup, func, SS / TT / FF | 0 ps | +9.7 / +259.5 / +325.2 ps | sign-off slack, run N |
+| Hold, func, SS / TT / FF | 0 ps | +20.2 / +14.5 / +7.7 ps | sign-off slack, run N |
+| Setup, shift, SS / TT / FF | 0 ps | +1,015.3 / +1,101.6 / +1,140.4 ps | sign-off slack, run N |
+| Hold, shift, SS / TT / FF | 0 ps | +20.2 / +14.5 / +7.7 ps | sign-off slack, run N |
+| Data transition | 120 ps | no pin over at SS, TT or FF (worst 107.7 ps) | sign-off electrical, run N |
+| Ports behind a buffer | every port | pass | sign-off electrical, run N |
+| Clock transition, port skew (func, SS, `clk_core`) | 60 ps, 62.5 ps | 51.0 ps, 15.0 ps | sign-off clocks, run N |
+| Clock skew at every sink, SRAM pins included, SS | 80 ps | 54.7 ps | scripts/clock_skew.tcl, extracted, run N |
+| Clock insertion at every sink, SS | 350 ps | 337.0 ps | scripts/clock_skew.tcl, extracted, run N |
+| Clock trunks on M6 and M7, routed | no length below M6 | 102 of 282 trunk nets of both clocks leave M6 and M7 (0.94 um median, 6.75 um at most), pending | scripts/clock_layers.tcl, run N |
+| Clock trunks on M6 and M7, route guides | no run below M6 | 252 of 252 pass | scripts/clock_layers.tcl, guides, run N |
+| Static IR drop, VDD / VSS | 2% | 1.195% / 0.994% | sign-off ir, run N |
+| SLVT share | at most 35% | 26.0% of instances | scripts/slvt_share.py, run N |
+| Routing | no violation | pass, 0 violations after the detailed route and each repair pass | sign-off routing, run N |
+| DRC | clean | pass | sign-off drc, run N |
+| LVS | clean | pass | sign-off lvs, run N |
+| Scan chains | 8 + 1, within one flop | 747 (x4), 746 (x4), 85; flush passes | scripts/scan_flush, run N |
+| No unknown control output after reset | none | RTL, synthesized and final netlists pass | scripts/reset_xcheck, run N |
+| Pick stage logic depth, RVT, slow corner | within the cycle budget | +124.9 ps at 1,024 tenants | scripts/pick_timing, run N |
+| Timing models against the block | within 1.0 ps | 228 of 228 items at SS and at FF (largest -0.35 ps) | make views-check, run N |
 | Cells, 1,024 tenants, synthesized | plan about 49,000 | 88,595 | runs/synth_tenants.rst |
-| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,902 | sign-off size, commit 6a36666 |
-| Cells, placed and repaired | plan about 49,000 | 80,263 | views netlist, run L |
-| Die area, aspect ratio | 20,612 to 20,613 um2, 1.99 to 2.01 | 20,612.6 um2, 2.0 | sign-off goals, run L |
-| Utilization, repaired | n/a | 61.41% | repair stage, run L |
-| Power at the workload | n/a | 57.47 mW | sign-off power, run L |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 28 groups passed, faults in error (L5 time-out) | run L |
+| Cells, 512 tenants (built), synthesized | plan about 49,000 | 67,902 | sign-off size, run N |
+| Cells, placed and repaired | plan about 49,000 | 81,115 | sign-off placement figures, run N |
+| Die area, aspect ratio | 20,612 to 20,613 um2, 1.99 to 2.01 | 20,612.6 um2, 2.0 | sign-off goals, run N |
+| Utilization, repaired | n/a | 61.81% | repair stage, run N |
+| Power at the workload | n/a | 57.42 mW | sign-off power, run N |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 28 groups passed, faults in error on the H1 to H3 patch headers, goals open | run N |
 
 The last SIGNOFF PASS was run G of runs/repair_repeat.rst (29 groups
-passed), a repair stage rerun on the routed stage of an older commit. Since
-run G, synthesis leaves no gate whose inputs are all tied, the silent mutants
-of the second draw are proved equivalent in `make test`, `make views` builds
-the hand-off views, and the repair stage pads the cells it adds and trims the
-clock balance buffers.
+passed), a repair stage rerun on the routed stage of an older commit, before
+the grant rate in one bank was measured and listed as pending.
 
 ## RTL freeze
 
@@ -127,36 +120,32 @@ floorplan stage derives it:
 
 ## Known weaknesses
 
-- Clock trunk layers fail the specification's rule: 139 of 341 trunk nets of both clocks in
-  run L (1.05 um median, 5.52 um at most). In run G, 116 of 286 `clk_core` trunk
-  nets kept wire below M6 beyond the via stack allowance (1.1 um at the median, 5.8 um at most),
-  and 3 of 6 `clk_reg` trunk nets, which the report left out until the review of the trunk
-  route (doc/design_review.rst, T5); the guides of both clocks are now lifted, and all 251
-  pass on the global-route stage of run J. The detailed router leaves the lifted guides for
-  short runs on M2 and M3 even with no other net routed (79 of 247 trunk nets). Three
-  attempts: lifted guides (the flow since the second full pass); the failing nets routed again
-  with the routing range M6 to M7, which stops with DRT-0255; and the trunks routed first,
-  alone, with M2 to M5 blocked outside a window at each pin, which left 37 of 245 failing on
-  the trunks alone and slowed the signal route after it about 37 times, so it was taken out
-  again (runs/trunk_route.rst).
-- Setup closure rests on the route: with the same flow inputs, run L's repair stage ended at
-  +10.1 ps and run M's, on another machine, at -16.4 ps, both limited by the third pipeline
-  stage of a bank. The repair stage's fresh route after the pin without access point of its
-  first pass decides the outcome; a narrow retry of that pass (probe N) routed clean in 29
-  minutes but ended at -24.8 ps (runs/clean_run.rst, section 7.2).
-- The hand-off views in views/ come from run L, and a run on another machine builds
-  different ones (probe D), so the `[[rebuilt]]` entries hold only for a build on run L's
-  machine, which is gone.
-- No `make signoff` of one commit has passed since run G. Clean run L (commit 5196dfe) built
-  every stage and passed every sign-off group but the faults, whose L5 fault reruns the
-  repair stage and was stopped at its 60-minute time-out, because the stage's first pass
-  found a pin without access point (`u_reg_block/g_counter[0].count[13]`, pin SE, DRT-1231)
-  and routed the whole block afresh. The same pin stopped the first pass of run L's own
-  repair stage. The cause of the missing access point after that pass is not found yet, and
-  the fresh route is most of the repair stage's 71 minutes in run L.
-- The routed stage of the netlist with constants propagated reads -30.2 ps of setup and
-  -22.6 ps of hold before the repair stage in run L, against -23.6 ps and -4.9 ps in run G,
-  and the clock balance places 90 delay buffers against 39.
+- Clock trunk layers fail the specification's rule: 102 of 282 trunk nets of both clocks in
+  run N (0.94 um median, 6.75 um at most), 139 of 341 in run L. The guides of both clocks
+  are lifted to M6 and M7, and all 252 pass on the global-route stage of run N, but the
+  detailed router leaves the lifted guides for short runs on lower layers even with no other
+  net routed (79 of 247 trunk nets in an earlier trial). Three attempts: lifted guides (the
+  flow since the second full pass); the failing nets routed again with the routing range M6
+  to M7, which stops with DRT-0255; and the trunks routed first, alone, with M2 to M5
+  blocked outside a window at each pin, which left 37 of 245 failing on the trunks alone and
+  slowed the signal route after it about 37 times, so it was taken out again
+  (runs/trunk_route.rst).
+- Setup closure rests on the route and on the repair stage's second pass. With the same flow
+  inputs, the repair stage ended at +10.1 ps in run L and at -16.4 ps in run M, and at
+  +9.7 ps in run N on the repaired RTL, each limited by the third pipeline stage of a bank
+  (rate-class index through the replenish unit and back to `b3_guar`). In run N the first
+  pass read -24.2 ps on extracted wires and the second +9.5 ps. The repair sees the nets
+  that it changes without wires, and it cannot buffer the rate-class index nets
+  (RSZ-0075), so a pass can read some 35 ps better than its extracted result
+  (runs/repair_layout.rst, section 4).
+- The views in views/ come from run N's final database and pass `[[rebuilt]]` on the machine
+  that built them. A run on another machine builds different ones (probe D of
+  runs/clean_run.rst), so after a machine change `make views-update` must be run again.
+- The pin without access point that made the repair stage of run L route the whole block
+  afresh (`u_reg_block/g_counter[0].count[13]`, pin SE, DRT-1231) was not met in run N, but
+  its cause was not found.
+- The routed stage reads -18.2 ps of setup and -0.2 ps of hold before the repair stage in
+  run N, -30.2 ps and -22.6 ps in run L and -23.6 ps and -4.9 ps in run G.
 - The grant rate misses one grant per cycle when the eligible tenants lie in one bank: 0.700
   at 512 tenants with twelve tenants of one bank kept backlogged by enqueues, and 0.875 with
   no enqueues while measured (0.600 and 0.750 at 1,024 tenants), against 1.0 on the
@@ -173,8 +162,9 @@ floorplan stage derives it:
   tests/proofs/run.py proves; it also proves the bank init-guard mutant, which the sign-off's
   own proof decides only on some runs.
 - The faults run is not part of `make test`. It runs in `make signoff`, where the B3 fault
-  reruns the global-route stage, the L5 fault the repair stage (now on eight
-  threads, since on four it ran past its 60-minute time-out in run L) and the R4 fault the floorplan stages.
+  reruns the global-route stage, the L5 fault one pass of the repair stage on eight threads
+  and the R4 fault the floorplan stages. The whole group took 3,089 s in run N, within the
+  doubled time-outs.
 - Sign-off's DRC ran on 47 of the die's 231 windows, as the tool draws them. The other windows
   have not been checked.
 - The repair stage sees the nets that it changes without wires, and `repair_design` judges a
@@ -184,11 +174,9 @@ floorplan stage derives it:
 - The RTL carries the 10-bit tenant numbers of 1,024 tenants. At 512 tenants the top bit is
   0, and synthesis now propagates that constant across the units (62 gates with tied inputs
   alone before); `scripts/tied_gates.py` checks the synthesized and final netlists.
-- The hand-off views in views/ come from run L's final database and are held equal to the
-  rebuilt ones by `[[rebuilt]]`, which no sign-off run has judged yet. The integration notes
-  still give run G's figures where they name run G.
-- Insertion at SS is 345.4 ps against the 350 ps limit in run L. The trim of the balance
-  buffers gained it (run H5 read 351.0 ps), and 4.6 ps is all the margin left.
+- The integration notes give the figures of the run that they name.
+- Insertion at SS is 337.0 ps against the 350 ps limit in run N (345.4 ps in run L). The
+  trim of the balance buffers gained it (run H5 read 351.0 ps).
 
 ## Test command
 
