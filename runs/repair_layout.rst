@@ -188,7 +188,8 @@ Static IR drop, VDD / VSS       1.195% / 0.994%             1.195% / 0.994%
 Power at the workload (TT)      57.42 mW                    57.47 mW
 Placed cells                    81,115                      80,263
 Routed wire                     590,974 um                  587,672 um
-Faults                          22 of 25 caught             L5 at its time-out
+Faults                          25 of 25 caught             L5 at its time-out
+Verdict                         SIGNOFF OPEN                SIGNOFF FAIL
 ==============================  ==========================  ==========================
 
 Every group passed except two. The goals were open on the pending grant rate
@@ -202,8 +203,14 @@ project. The other three, the new faults H1 to H3, stopped in error::
 Commit 28795fb gives each of the three patches a first paragraph that names
 it a deliberate test bug, and commits the views that ``make views-update``
 had written from run N. ``signoff run signoff/ivory_sch.toml -j 12 --record``
-then ran again on the same build. That run had not ended
-when this record was written.
+then ran again on the same build. It passed the faults group, 25
+of 25 in 4,280 s, and every other group as before::
+
+    PASS  faults       25 of 25 items passed, 4280 s
+    SIGNOFF OPEN ivory_sch (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Only the goals are open, on the pending grant rate, so run N is not signed
+off.
 
 The project's own checks of the finished design, run by the same ``make
 signoff``, all passed but the clock-layer rule: 102 of 282 trunk nets leave

@@ -81,4 +81,5 @@ run N, repaired RTL   detailed route  -18.2         -193.2      -0.2       0    
 run N, repaired RTL   repair pass 1   -24.2         -196.3      +6.0       0         0      9,604            repair_layout.rst
 run N, repaired RTL   repair pass 2   +9.5          0.0         +7.4       0         0      9,610            repair_layout.rst
 run N, repaired RTL   repair stage    +9.7          0.0         +7.7       0         0      9,611            repair_layout.rst
+run N, sign-off       GDS             +9.7          0.0         +7.7       0         0      9,611            repair_layout.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

@@ -24,7 +24,7 @@ runs/run_n_congestion.png.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made: the grant
+The design is not signed off (SIGNOFF OPEN), and release 1.0 has not been made: the grant
 rate with all eligible tenants in one bank misses its limit (0.700 against 1.0,
 signoff/pending), so `signoff run --release` cannot pass, and the clock trunks
 leave M6 and M7 on 102 of 282 nets (pending).
@@ -38,8 +38,10 @@ at FF, with 0 routing violations after each of its three passes. Every
 sign-off group passed except the goals, which are open on the pending grant
 rate, and the faults, which stopped three new fault patches in error because
 their first lines did not call them deliberate test bugs, so the verdict was
-SIGNOFF FAIL. Commit 28795fb adds those lines and the views of run N. No
-sign-off run of commit 28795fb has ended yet.
+SIGNOFF FAIL. Commit 28795fb adds those lines and the views of run N, and
+`signoff run signoff/ivory_sch.toml -j 12 --record` on that commit and the same
+build gave SIGNOFF OPEN: 29 groups passed, the faults 25 of 25, and only the
+goals are open, on the pending grant rate.
 
 The project's own checks of the finished design in the same `make signoff`
 all passed except the clock-layer rule (pending): scan flush, the four-state
@@ -66,7 +68,7 @@ row.
 | Mutants, all / control | 26 of 30, 14 of 20 | 100%, 100% | mutants, commit 6a36666; sign-off mutants, run N |
 | Mutants, second draw (`--seed 2`), all / control | n/a | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff run --only mutants --seed 2` with the tests of commit 6af9228; tests/proofs/run.py |
 | Gates whose inputs are all tied | none | 0 in the synthesized and final netlists | scripts/tied_gates.py, run N |
-| Review fixes removed one at a time | each caught | 22 of 25 caught in run N, L5 included; H1 to H3 stopped in error on their patch headers, now added | sign-off faults, run N |
+| Review fixes removed one at a time | each caught | 25 of 25 caught | sign-off faults, run N, commit 28795fb |
 | Setup, func, SS / TT / FF | 0 ps | +9.7 / +259.5 / +325.2 ps | sign-off slack, run N |
 | Hold, func, SS / TT / FF | 0 ps | +20.2 / +14.5 / +7.7 ps | sign-off slack, run N |
 | Setup, shift, SS / TT / FF | 0 ps | +1,015.3 / +1,101.6 / +1,140.4 ps | sign-off slack, run N |
@@ -93,7 +95,7 @@ row.
 | Die area, aspect ratio | 20,612 to 20,613 um2, 1.99 to 2.01 | 20,612.6 um2, 2.0 | sign-off goals, run N |
 | Utilization, repaired | n/a | 61.81% | repair stage, run N |
 | Power at the workload | n/a | 57.42 mW | sign-off power, run N |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 28 groups passed, faults in error on the H1 to H3 patch headers, goals open | run N |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN, 29 groups passed, goals open on the pending grant rate | run N, commit 28795fb |
 
 The last SIGNOFF PASS was run G of runs/repair_repeat.rst (29 groups
 passed), a repair stage rerun on the routed stage of an older commit, before
@@ -163,8 +165,8 @@ floorplan stage derives it:
   own proof decides only on some runs.
 - The faults run is not part of `make test`. It runs in `make signoff`, where the B3 fault
   reruns the global-route stage, the L5 fault one pass of the repair stage on eight threads
-  and the R4 fault the floorplan stages. The whole group took 3,089 s in run N, within the
-  doubled time-outs.
+  and the R4 fault the floorplan stages. The whole group took 4,280 s in the second sign-off
+  run of run N, within the doubled time-outs.
 - Sign-off's DRC ran on 47 of the die's 231 windows, as the tool draws them. The other windows
   have not been checked.
 - The repair stage sees the nets that it changes without wires, and `repair_design` judges a
