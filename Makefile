@@ -41,7 +41,7 @@ STAGES = 2_1_floorplan:floorplan:$(SYNTH_NETLIST) \
 
 EXTRA_3_1_global = flow/stitch.tcl
 EXTRA_3_place    = flow/legalize.tcl
-EXTRA_4_cts      = flow/legalize.tcl flow/trunk_split.tcl scripts/clock_network.tcl
+EXTRA_4_cts      = flow/legalize.tcl flow/trunk_split.tcl scripts/clock_network.tcl flow/clock_slew.tcl
 
 define stage_rules
 $(STAMPS)/$(1).sha: $(3) FORCE

@@ -20,6 +20,8 @@ EXPECT_FAIL     = sh scripts/expect_fail.sh
 .PHONY: check-slvt check-slvt-bad
 .PHONY: check-clock-skew check-clock-skew-bad check-clock-skew-tight check-clock-skew-unbuilt
 .PHONY: check-clock-skew-names
+.PHONY: check-clock-transition check-clock-transition-bad check-clock-transition-unlimited
+.PHONY: check-clock-transition-tight
 .PHONY: check-clock-layers check-clock-layers-bad check-clock-layers-unrouted
 .PHONY: check-clock-guides check-clock-guides-unrouted
 .PHONY: check-scan-flush check-scan-flush-bad check-scan-flush-damaged
@@ -29,16 +31,19 @@ EXPECT_FAIL     = sh scripts/expect_fail.sh
 
 # Checks of the finished design
 checks: check-reset-x check-reset-x-synth check-reset-x-final check-slvt \
-        check-clock-skew check-clock-layers check-clock-guides check-scan-flush \
-        check-pick-timing check-tied-gates-synth check-tied-gates-final check-proofs
+        check-clock-skew check-clock-transition check-clock-layers check-clock-guides \
+        check-scan-flush check-pick-timing check-tied-gates-synth check-tied-gates-final \
+        check-proofs
 
 # Failure cases that need only the checkout
 checks-bad: check-reset-x-bad check-slvt-bad check-clock-skew-bad \
+            check-clock-transition-bad check-clock-transition-unlimited \
             check-clock-layers-bad check-scan-flush-bad check-pick-timing-bad \
             check-tied-gates-bad check-proofs-bad
 
 # Failure cases on the flow's own databases and netlist
 checks-bad-flow: check-clock-skew-tight check-clock-skew-unbuilt check-clock-skew-names \
+                 check-clock-transition-tight \
                  check-clock-layers-unrouted check-clock-guides-unrouted \
                  check-scan-flush-damaged
 
@@ -94,6 +99,38 @@ check-clock-skew-unbuilt:
 check-clock-skew-names:
 	$(EXPECT_FAIL) 2 'warnings reading the extracted wires back' env CLOCK_DB=$(ROUTED_DB) \
 	  $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+# ------------------------------------------------------------------------------
+# Clock transition
+# ------------------------------------------------------------------------------
+
+# One run for each mode and corner, each with its own extraction and report
+CLOCK_TRANSITION_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,check-clock-transition-$(mode)_$(corner)))
+
+.PHONY: $(CLOCK_TRANSITION_RUNS)
+
+check-clock-transition: $(CLOCK_TRANSITION_RUNS)
+
+$(CLOCK_TRANSITION_RUNS): check-clock-transition-%:
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_DB=$(FINAL_DB) CLOCK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CLOCK_REPORT=$(CHECKS_DIR)/clock_transition_$*.txt $(OPENROAD_CHECK) scripts/clock_transition.tcl
+
+check-clock-transition-bad:
+	$(EXPECT_FAIL) 1 '^CLOCK TRANSITION FAIL 13 of 20 clock pins over 60.0 ps' env \
+	  CLOCK_DB=tests/cases/clock_transition_bad.def CLOCK_SDC=tests/cases/clock_transition_bad.sdc \
+	  $(OPENROAD_CHECK) scripts/clock_transition.tcl
+
+# The skew case's constraints set no transition limit, which must stop the check
+check-clock-transition-unlimited:
+	$(EXPECT_FAIL) 2 'no transition limit on the clock paths of clk_core' env \
+	  CLOCK_DB=tests/cases/clock_transition_bad.def CLOCK_SDC=tests/cases/clock_skew_bad.sdc \
+	  $(OPENROAD_CHECK) scripts/clock_transition.tcl
+
+# A limit of 1 ps must fail on any real tree
+check-clock-transition-tight:
+	$(EXPECT_FAIL) 1 '^CLOCK TRANSITION FAIL [0-9]* of [0-9]* clock pins over 1.0 ps' env CLOCK_DB=$(FINAL_DB) \
+	  CLOCK_TRANSITION_LIMIT_PS=1 $(OPENROAD_CHECK) scripts/clock_transition.tcl
 
 # ------------------------------------------------------------------------------
 # Clock trunk layers

@@ -30,7 +30,9 @@ set cluster_diameter    50
 # them spread over 60 um gave gates 83 ps late against 36 ps at eight
 set gate_cluster_size   8
 set gate_cluster_diameter 30
-set sram_clock_cell     BUFx8_ASAP7_75t_L
+# Each SRAM's two clock pins take 50 fF, which needs a BUFx24 to stay within
+# the clock-path transition limit at SS
+set sram_clock_cell     BUFx24_ASAP7_75t_L
 
 set_wire_rc -clock -layer $clock_rc_layer
 

@@ -31,6 +31,19 @@ set_propagated_clock [all_clocks]
 source flow/trunk_split.tcl
 estimate_parasitics -placement
 
+# Clock drivers are made stronger until every clock pin lies within the
+# target, before the branches are balanced. The wires are estimated on M5
+# as in the tree stage; the platform's clock wire values read up to half as
+# much again. The target keeps 12 ps of the SDC's 60 ps in hand for the
+# routed wires, which the repair stage reads and mends again.
+source flow/clock_slew.tcl
+set clock_slew_target 48.0
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_clock_slews $clock_slew_target tree {estimate_parasitics -placement}
+source $rc_tcl
+estimate_parasitics -placement
+
 report_clock_skew -setup -corner slow > $report_dir/4_cts.skew.rpt
 write_stage_report 4_cts_tree
 

@@ -124,6 +124,19 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $port_buffers output ports driven by a cell other than a buffer get one"
 
 # ------------------------------------------------------------------------------
+# Clock transition
+# ------------------------------------------------------------------------------
+
+# On extracted wires the clock drivers are made stronger again wherever a
+# clock pin lies over the target, before the branches are balanced, and each
+# pass does the same on the wires of the pass before, ahead of its repair.
+# The target keeps 8 ps of the SDC's 60 ps in hand for sign-off's own
+# extraction and for the pass's new wires.
+source flow/clock_slew.tcl
+set clock_slew_target 52.0
+repair_clock_slews $clock_slew_target eco
+
+# ------------------------------------------------------------------------------
 # Clock balance
 # ------------------------------------------------------------------------------
 
@@ -344,6 +357,7 @@ proc repair_rules {} {
 # Timing repair leaves some long nets over the transition limit, so the
 # design rules are repaired before and after it
 proc repair_pass {} {
+    repair_clock_slews $::clock_slew_target pass
     repair_rules
     repair_timing -setup -setup_margin $::setup_margin
     with_scan_enable {
@@ -571,6 +585,7 @@ save_stage 5_3_eco
 extract_wires $pnr_dir/5_3_eco.odb $pnr_dir/5_3_eco.spef
 write_stage_report 5_3_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.drv.rpt
+repair_clock_slews $clock_slew_target final {} 0
 foreach corner {slow fast} {
     use_derates $corner
     report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $report_dir/5_3_eco.setup_$corner.rpt

@@ -114,8 +114,8 @@ $(VIEWS_DIR)/clock_layers.txt: $(VIEWS_DB) scripts/clock_layers.tcl scripts/cloc
 	grep -E '^CLOCK LAYERS (PASS|FAIL [0-9])' $(VIEWS_WORK)/clock_layers.log \
 	    || { tail -n 20 $(VIEWS_WORK)/clock_layers.log; rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/clock_sinks_%.txt: $(VIEWS_DB) $(VIEWS_SPEF) scripts/clock_skew.tcl scripts/clock_network.tcl \
-        constraints/func.sdc constraints/derates.tcl
+$(VIEWS_DIR)/clock_sinks_%.txt: $(VIEWS_DB) $(VIEWS_SPEF) scripts/clock_skew.tcl scripts/clock_timing.tcl \
+        scripts/clock_network.tcl constraints/func.sdc constraints/derates.tcl
 	@echo "views: clock skew and insertion at $*"
 	@CLOCK_CORNER=$* CLOCK_SPEF=$(VIEWS_SPEF) CLOCK_DB=$(VIEWS_DB) CLOCK_REPORT=$@ \
 	    $(OPENROAD_VIEWS) scripts/clock_skew.tcl > $(VIEWS_WORK)/clock_skew_$*.log 2>&1; \

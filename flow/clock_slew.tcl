@@ -1,0 +1,222 @@
+# ==============================================================================
+# clock_slew.tcl  Clock nets within the clock transition limit
+# ==============================================================================
+
+# The SDC limits the transition on clock paths to 60 ps at every pin of the
+# clock network, in each mode and at each corner. The tree builder sizes its
+# buffers for the Liberty limits, and design repair leaves clock nets alone,
+# so the clock drivers are sized here.
+#
+# repair_clock_slews reads the clock pins over a target below the limit at
+# the slow corner and gives the driver of each such net the next stronger
+# cell of its kind, in its own threshold voltage. Where the driver is
+# already the strongest of its kind and a pin is over the limit itself, the
+# net is split by a buffer instead, and a net driven by a port gets a buffer
+# at the port.
+# Rounds repeat until no pin is over the target, since a stronger cell loads
+# the net ahead of it more.
+
+source scripts/clock_network.tcl
+
+# The SDC's limit on clock paths, in ps, which every target lies below
+set clock_slew_limit 60.0
+
+# Drive steps of the clock drivers; a cell not named here steps to the first
+# named cell stronger than it
+set clock_buffer_steps {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+set clock_buffer_rank  {BUFx2 1 BUFx3 2 BUFx4 3 BUFx4f 4 BUFx5 5 BUFx6f 6 BUFx8 7 BUFx10 8
+                        BUFx12 9 BUFx12f 10 BUFx16f 11 BUFx24 12}
+set clock_gate_steps   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_split_cell   BUFx16f_ASAP7_75t_L
+
+# Next stronger master of a clock driver, or "" where there is none
+proc stronger_clock_master {master_name} {
+    if {![regexp {^([A-Z]+x[0-9a-z]+?)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind suffix]} {
+        return ""
+    }
+    if {[string match ICG* $kind]} {
+        set index [lsearch -exact $::clock_gate_steps $kind]
+        if {$index < 0 || $index + 1 >= [llength $::clock_gate_steps]} {
+            return ""
+        }
+        set next [lindex $::clock_gate_steps [expr {$index + 1}]]
+    } elseif {[dict exists $::clock_buffer_rank $kind]} {
+        set rank [dict get $::clock_buffer_rank $kind]
+        set next ""
+        foreach step $::clock_buffer_steps {
+            if {[dict get $::clock_buffer_rank $step] > $rank} {
+                set next $step
+                break
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+    } else {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $next$suffix] eq "NULL"} {
+        return ""
+    }
+    return $next$suffix
+}
+
+# Pins of both clock networks over the target on either edge, as {iterm
+# slew} pairs. The timer holds propagated clock pins to the data limit in its
+# own transition report, so the pins are found by walking the networks and
+# read one at a time.
+proc clock_slew_violators {target} {
+    sta::worst_slack_cmd max
+    set found {}
+    foreach entry [clock_network_nets] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set name [iterm_name $iterm]
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "clock slews: the timer does not find $name"
+            }
+            set vertex [lindex [$pin vertices] 0]
+            set slew 0.0
+            foreach edge {rise fall} {
+                set slew [expr {max($slew, [$vertex slew $edge max] * 1e12)}]
+            }
+            if {$slew > $target} {
+                lappend found $iterm $slew
+            }
+        }
+    }
+    return $found
+}
+
+# A buffer that takes over some loads of a clock net, placed at a point and
+# legalized with the stage's other new cells
+set clock_buffer_count 0
+
+proc add_clock_buffer {net loads x y kind} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_split_cell]
+    while {[$block findInst clock_slew_${kind}_$::clock_buffer_count] ne "NULL"} {
+        incr ::clock_buffer_count
+    }
+    set name clock_slew_${kind}_$::clock_buffer_count
+    set core [$block getCoreArea]
+    set x [expr {min(max(round($x - [$master getWidth] / 2.0), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+}
+
+# A buffer in front of the half of a net's loads that lies farther from its
+# driver, halfway between the driver and their centre, so that both stages
+# drive about half of the wire. A net with one load gets a repeater halfway.
+proc split_clock_net {driver net} {
+    lassign [inst_center $driver] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [inst_center [$iterm getInst]] x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    if {[llength $loads] == 0} {
+        return 0
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set far [lrange $loads 0 [expr {max([llength $loads] / 2, 1) - 1}]]
+    set iterms {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $far {
+        lassign $load distance iterm x y
+        lappend iterms $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $far]
+    add_clock_buffer $net $iterms [expr {($dx + $sx / $count) / 2.0}] [expr {($dy + $sy / $count) / 2.0}] split
+    return 1
+}
+
+# A buffer at the port that drives a net, since the port's own driver is weak
+proc buffer_clock_port {net} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    add_clock_buffer $net [$net getITerms] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0}] port
+}
+
+# Parasitics are estimated again after each round by the given command; on
+# extracted wires, which a stronger cell leaves as they are, it is empty.
+# Returns the number of pins still over the target after the last round.
+proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
+    if {$target >= $::clock_slew_limit} {
+        error "clock slews: target $target ps is not below the limit $::clock_slew_limit ps"
+    }
+    set violators [clock_slew_violators $target]
+    for {set round 1} {$round <= $rounds && [llength $violators] > 0} {incr round} {
+        set drivers [dict create]
+        set ports [dict create]
+        set worst 0.0
+        foreach {iterm slew} $violators {
+            set worst [expr {max($worst, $slew)}]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                set net [$iterm getNet]
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            }
+            if {$driver eq "NULL" || $driver eq ""} {
+                if {[llength [$net getBTerms]] == 0} {
+                    error "clock slews: [$net getName] has no driver"
+                }
+                dict set ports [$net getName] $net
+                continue
+            }
+            set driver_name [[$driver getInst] getName]
+            if {![dict exists $drivers $driver_name] || [lindex [dict get $drivers $driver_name] 1] < $slew} {
+                dict set drivers $driver_name [list [$driver getNet] $slew]
+            }
+        }
+        set resized 0
+        set split 0
+        dict for {inst_name entry} $drivers {
+            lassign $entry net slew
+            set inst [[ord::get_db_block] findInst $inst_name]
+            set next [stronger_clock_master [[$inst getMaster] getName]]
+            if {$next ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $next]
+                incr resized
+            } elseif {$slew > $::clock_slew_limit} {
+                incr split [split_clock_net $inst $net]
+            }
+        }
+        dict for {net_name net} $ports {
+            buffer_clock_port $net
+        }
+        puts [format "clock slews %s round %d: %d pins over %.1f ps, worst %.1f ps; %d drivers stronger, %d nets split, %d ports buffered" \
+            $label $round [expr {[llength $violators] / 2}] $target $worst $resized $split [dict size $ports]]
+        if {$resized + $split + [dict size $ports] == 0} {
+            break
+        }
+        if {$estimate ne ""} {
+            uplevel #0 $estimate
+        }
+        set violators [clock_slew_violators $target]
+    }
+    set left [expr {[llength $violators] / 2}]
+    set worst 0.0
+    foreach {iterm slew} $violators {
+        set worst [expr {max($worst, $slew)}]
+    }
+    puts [format "clock slews %s: %d pins over %.1f ps left, worst %.1f ps" $label $left $target $worst]
+    return $left
+}
