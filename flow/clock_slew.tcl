@@ -9,10 +9,10 @@
 #
 # repair_clock_slews reads the clock pins over a target below the limit at
 # the slow corner and gives the driver of each such net the next stronger
-# cell of its kind, in its own threshold voltage. Where the driver is
-# already the strongest of its kind and a pin is over the limit itself, the
-# net is split by a buffer instead, and a net driven by a port gets a buffer
-# at the port.
+# cell of its kind, in its own threshold voltage. A buffer that is already
+# the strongest of its kind gets a twin that takes half of its loads. Where
+# a clock gate drives the net and a pin is over the limit itself, the net is
+# split by a buffer, and a net driven by a port gets a buffer at the port.
 # Rounds repeat until no pin is over the target, since a stronger cell loads
 # the net ahead of it more.
 
@@ -147,6 +147,90 @@ proc split_clock_net {driver net} {
     return 1
 }
 
+# A second buffer of the driver's own cell, on the same input net, takes the
+# half of the loads on one side of the net's longer axis, and each buffer is
+# placed at the centre of its own half. The depth of the tree stays as it
+# was and each buffer drives about half of the wire.
+proc clone_clock_driver {driver net} {
+    set loads {}
+    set x0 Inf
+    set x1 -Inf
+    set y0 Inf
+    set y1 -Inf
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [inst_center [$iterm getInst]] x y
+        lappend loads [list $iterm $x $y]
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set axis  [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half  [expr {[llength $loads] / 2}]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    set centres {}
+    foreach group $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            set sx [expr {$sx + [lindex $load 1]}]
+            set sy [expr {$sy + [lindex $load 2]}]
+        }
+        lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+
+    set block  [ord::get_db_block]
+    set master [$driver getMaster]
+    set core   [$block getCoreArea]
+    set places {}
+    foreach centre $centres {
+        lassign $centre x y
+        lappend places [list \
+            [expr {min(max(round($x - [$master getWidth] / 2.0), [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max(round($y), [$core yMin]), [$core yMax] - [$master getHeight])}]]
+    }
+    $driver setLocation {*}[lindex $places 0]
+
+    while {[$block findInst clock_slew_clone_$::clock_buffer_count] ne "NULL"} {
+        incr ::clock_buffer_count
+    }
+    set name  clock_slew_clone_$::clock_buffer_count
+    set clone [odb::dbInst_create $block $master $name]
+    $clone setLocation {*}[lindex $places 1]
+    $clone setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach load [lindex $groups 1] {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $output
+    return 1
+}
+
+# A buffer fed from a cell can take a twin. One fed from a port cannot,
+# since the port's net would then run to both.
+proc clonable_clock_driver {inst} {
+    if {[clock_cell_kind [$inst getMaster]] ne "repeater"} {
+        return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return 0
+    }
+    set feed [[$input getNet] getFirstOutput]
+    return [expr {$feed ne "NULL" && $feed ne ""}]
+}
+
 # A buffer at the port that drives a net, since the port's own driver is weak
 proc buffer_clock_port {net} {
     set box [[lindex [$net getBTerms] 0] getBBox]
@@ -187,6 +271,7 @@ proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
             }
         }
         set resized 0
+        set cloned 0
         set split 0
         dict for {inst_name entry} $drivers {
             lassign $entry net slew
@@ -195,6 +280,8 @@ proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster $next]
                 incr resized
+            } elseif {[clonable_clock_driver $inst]} {
+                incr cloned [clone_clock_driver $inst $net]
             } elseif {$slew > $::clock_slew_limit} {
                 incr split [split_clock_net $inst $net]
             }
@@ -202,9 +289,9 @@ proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
         dict for {net_name net} $ports {
             buffer_clock_port $net
         }
-        puts [format "clock slews %s round %d: %d pins over %.1f ps, worst %.1f ps; %d drivers stronger, %d nets split, %d ports buffered" \
-            $label $round [expr {[llength $violators] / 2}] $target $worst $resized $split [dict size $ports]]
-        if {$resized + $split + [dict size $ports] == 0} {
+        puts [format "clock slews %s round %d: %d pins over %.1f ps, worst %.1f ps; %d drivers stronger, %d cloned, %d nets split, %d ports buffered" \
+            $label $round [expr {[llength $violators] / 2}] $target $worst $resized $cloned $split [dict size $ports]]
+        if {$resized + $cloned + $split + [dict size $ports] == 0} {
             break
         }
         if {$estimate ne ""} {

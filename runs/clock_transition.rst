@@ -1,0 +1,99 @@
+==========================================
+Clock Transition at Every Clock Pin
+==========================================
+
+The SDC limits the transition on clock paths to 60 ps in both modes. The
+sign-off command installed here judges that limit only at the register clock
+pins at TT (51.0 ps in run N). Read at every pin of the clock networks, the
+layout of commit 9bf6360 (run N's flow) had 108 pins over the limit at SS, 19
+at TT and 9 at FF in each mode, the worst 89.7 ps at the output of the SRAM
+clock buffer ``clk_core_sram_0`` (a BUFx8 driving the macro's two 25 fF
+clock pins) and, at TT and FF, 73.7 ps and 72.2 ps at the input of a leaf
+buffer of bitmap group 5.
+
+1. Own check
+============
+
+scripts/clock_transition.tcl walks the networks of ``clk_core`` and
+``clk_reg`` from their ports, reads the rise and fall transition of every pin
+from the timer, and holds each pin to the clock-path limit that the SDC gives
+for its clock. The timer itself holds propagated clock pins to the data
+limit of 120 ps in its own transition report, so that report cannot serve.
+``make check-clock-transition`` runs it for both modes at SS, TT and FF on
+extracted wires. Its failure case, a BUFx2 driving twelve flops spread over
+13 x 6.5 um (tests/cases/clock_transition_bad.def), fails with 13 of 20 pins
+over 60.0 ps, the worst 101.4 ps, and constraints without the limit stop it
+(exit 2).
+
+2. Repair in the flow
+=====================
+
+flow/clock_slew.tcl reads the same pins at the slow corner and mends the
+nets with a pin over a target below the limit, in rounds:
+
+* the driver gets the next stronger cell of its kind (BUFx4, BUFx8, BUFx12f,
+  BUFx16f, BUFx24; ICGx1 to ICGx5);
+* a buffer that is already a BUFx24 gets a twin on the same input net, which
+  takes the half of the loads on one side of the net's longer axis, each
+  buffer placed at the centre of its half (run P on);
+* a net driven by a clock gate that is still over the limit itself gets a
+  buffer halfway to its farther loads (in run O, every strongest driver);
+* a clock net driven by its port gets a buffer at the pin (``clk_reg``).
+
+The tree stage repairs to 48 ps on wires estimated on M5, the global-route
+stage to 46 ps on the global routes (run P on), and the repair stage to
+52 ps on extracted wires before the clock balance and at the start of each
+pass. The SRAM clock buffers are BUFx24.
+
+3. Run O
+========
+
+Run O ran the flow of commit 358aef6 from an empty build folder on 12
+threads, with the repair at the tree stage and in the repair stage only. The
+tree stage left 25 pins over 48 ps on its estimates, the worst 59.4 ps. At the
+start of the repair stage the extracted wires read 89 pins over 52 ps, the
+worst 92.4 ps, mostly at the inputs of the leaf buffers of the bitmap groups,
+below a root buffer that drives eight of them over about 30 x 30 um. Their
+drivers went to BUFx24 and four nets were split. Each incremental route then
+gave some of the resized and new clock nets long detours on M6 and M7 (one
+two-load net of 25 um span carried 25 fF of wire), and the next pass read
+them much worse::
+
+    clock slews eco round 1: 89 pins over 52.0 ps, worst 92.4 ps; 11 drivers stronger, 0 nets split
+    clock slews pass round 1: 51 pins over 52.0 ps, worst 228.3 ps; 3 drivers stronger, 3 nets split
+    clock slews pass round 1: 39 pins over 52.0 ps, worst 116.7 ps; 9 drivers stronger, 2 nets split
+    clock slews final: 27 pins over 52.0 ps left, worst 116.3 ps
+
+The 17 split buffers, each a stage deeper than the sinks around it, and the
+last pass's new wires also cost the timing: the repair stage ended at
+-14.7 ps of setup at SS and -32.5 ps of hold at FF, on the scan inputs of
+bitmap groups 1 and 2, against +9.7 ps and +7.7 ps in run N.
+
+===================  ==========  ==========  =========  ===========  ==========
+Stage                WNS (ps)    TNS (ps)    Hold (ps)  Utilization  Cell area
+===================  ==========  ==========  =========  ===========  ==========
+Clock tree           -8.5        -8.5        +4.1       60.55%       9,367.8
+Global route         -17.1       -47.1       +5.1       62.02%       9,651.1
+Detailed route,      -32.6       -399.1      +2.6       62.02%       9,651.1
+extracted
+Repair pass 1        -47.1       -947.2      -57.6      62.15%       9,677.0
+Repair pass 2        -14.8       -18.1       -30.7      62.27%       9,698.7
+Repair stage         -14.7       -14.7       -32.5      62.37%       9,719.3
+===================  ==========  ==========  =========  ===========  ==========
+
+The own check on run O's finished design:
+
+=====  ==============================  ==============================
+Mode   SS / TT / FF, pins over 60 ps   Worst (SS)
+=====  ==============================  ==============================
+func   8 / 5 / 5 of 7,897              116.3 ps, bitmap group 0 leaf
+shift  8 / 5 / 5 of 7,897              116.3 ps, bitmap group 0 leaf
+=====  ==============================  ==============================
+
+The worst pins read about the same at TT and FF (113 ps), so the wires and
+not the drivers set them. Run O was not signed off. Its lessons went into
+run P: the twin buffer in place of the split for buffers, no twin for a
+buffer fed from a port (a twin of the clock root put the port's net across
+the trunk and, with the port buffer that followed, 33 ps more insertion in a
+trial of the tree stage), and a repair on the global routes, which see the
+trunk wires on M6 and M7 before the detailed route.
