@@ -56,14 +56,6 @@ set hold_buffer_percent 10
 estimate_parasitics -global_routing
 write_stage_report 5_1_grt_first
 
-# Clock nets are held to the clock slew limit on the global routes, which
-# read the wires of the trunk nets better than the estimates of the tree
-# stage. The target keeps 14 ps in hand, since extracted wires read slews
-# up to 15% higher.
-source flow/clock_slew.tcl
-set clock_slew_target 46.0
-repair_clock_slews $clock_slew_target grt
-
 # Timing repair leaves some long nets over the transition limit, so those
 # are repaired before and after it
 with_scan_enable {

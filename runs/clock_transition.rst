@@ -35,15 +35,20 @@ nets with a pin over a target below the limit, in rounds:
   BUFx16f, BUFx24; ICGx1 to ICGx5);
 * a buffer that is already a BUFx24 gets a twin on the same input net, which
   takes the half of the loads on one side of the net's longer axis, each
-  buffer placed at the centre of its half (run P on);
+  buffer placed at the centre of its half (run P);
 * a net driven by a clock gate that is still over the limit itself gets a
   buffer halfway to its farther loads (in run O, every strongest driver);
 * a clock net driven by its port gets a buffer at the pin (``clk_reg``).
 
-The tree stage repairs to 48 ps on wires estimated on M5, the global-route
-stage to 46 ps on the global routes (run P on), and the repair stage to
-52 ps on extracted wires before the clock balance and at the start of each
-pass. The SRAM clock buffers are BUFx24.
+The tree stage repairs to 48 ps on wires estimated on M5 and the repair
+stage to 52 ps on extracted wires, before the clock balance and at the start
+of each pass. The SRAM clock buffers are BUFx24.
+
+A repair on the global routes, between the two global routes of that stage,
+was tried for run P and taken out again: after it had added twin buffers by
+database edits, the design repair that follows stopped with EST-0104
+(inconsistent parasitics state), also when the design was routed globally
+once more in between.
 
 3. Run O
 ========
@@ -92,8 +97,7 @@ shift  8 / 5 / 5 of 7,897              116.3 ps, bitmap group 0 leaf
 
 The worst pins read about the same at TT and FF (113 ps), so the wires and
 not the drivers set them. Run O was not signed off. Its lessons went into
-run P: the twin buffer in place of the split for buffers, no twin for a
+run P: the twin buffer in place of the split for buffers, and no twin for a
 buffer fed from a port (a twin of the clock root put the port's net across
 the trunk and, with the port buffer that followed, 33 ps more insertion in a
-trial of the tree stage), and a repair on the global routes, which see the
-trunk wires on M6 and M7 before the detailed route.
+trial of the tree stage).
