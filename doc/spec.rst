@@ -760,10 +760,13 @@ The clock slew limit holds at every pin of both clock networks, in both
 modes and at every corner. Once the tree is built, and again on extracted
 wires in the repair stage, the driver of each clock net with a pin over the
 stage's target (48 ps on estimated wires, 52 ps on extracted ones) gets the
-next stronger cell. A net whose driver is already the strongest, and still
-has a pin over the limit, is split by a buffer, and a clock net driven
-straight from its port gets a buffer at the pin. Each SRAM's two clock pins
-(50 fF) are driven by a BUFx24.
+next stronger cell. A buffer that is already the strongest gets a twin on
+its input net, which takes half of its loads, except the trunk's taps and
+repeaters and the register-tree roots below the taps, which the balance
+delays as one group. A clock gate's net that still has a pin over the limit
+is split by a buffer, and a clock net driven straight from its port gets a
+buffer at the pin. Each SRAM's two clock pins (50 fF) are driven by a
+BUFx24.
 
 The clock and slew targets are as follows. Skew and insertion delay are
 measured at every sink of ``clk_core``, including the SRAM clock pins.

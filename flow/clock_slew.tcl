@@ -218,13 +218,18 @@ proc clone_clock_driver {driver net} {
 }
 
 # A buffer fed from a cell can take a twin. One fed from a port cannot,
-# since the port's net would then run to both.
+# since the port's net would then run to both. Neither can the trunk's taps
+# and repeaters and the register-tree roots below the taps, since the clock
+# balance delays each of them as one group.
 proc clonable_clock_driver {inst} {
     if {[clock_cell_kind [$inst getMaster]] ne "repeater"} {
         return 0
     }
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return 0
+    }
+    if {[regexp {^clk_core_(spine(_[a-z]+)?|tap_[a-z]+)$} [[$input getNet] getName]]} {
         return 0
     }
     set feed [[$input getNet] getFirstOutput]

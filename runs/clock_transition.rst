@@ -101,3 +101,37 @@ run P: the twin buffer in place of the split for buffers, and no twin for a
 buffer fed from a port (a twin of the clock root put the port's net across
 the trunk and, with the port buffer that followed, 33 ps more insertion in a
 trial of the tree stage).
+
+4. Run P
+========
+
+Run P ran the flow of commit d665914 from run O's placed stage, with the
+twin buffers. The tree stage left 5 pins over 48 ps on its estimates (59.1 ps
+at most), with twins of four buffers, and the global routes read 11 clock
+pins over 60 ps (64.2 ps at most, at register clock pins of the replenish
+unit) against 12 (77.9 ps) in run O. The routed stage read -19.6 ps of setup
+and -1.3 ps of hold before repair, and the repair stage's first reading on
+extracted wires left one pin over 52 ps (66.8 ps), against 29 in run O::
+
+    clock slews eco round 1: 71 pins over 52.0 ps, worst 85.4 ps; 9 drivers stronger, 1 cloned
+    clock slews eco: 1 pins over 52.0 ps left, worst 66.8 ps
+    clock balance: 5991 sinks, earliest 210.6 ps, latest 437.1 ps, floor 382.1 ps
+
+The tree stage, however, had given twins to the register-tree roots of the
+west and east taps. Its balance delays the free registers and the SRAM pins
+through buffers ahead of the one root that it knows of, so the twin's SRAM
+pins stayed early and the root's SRAM pins came behind eight delay buffers.
+On extracted wires the SRAM pins spread from 210.6 ps (``g_bank[0]``, five
+repeaters) to 437.1 ps (``g_bank[7]``, thirteen), 226.5 ps of skew and
+437.1 ps of insertion against 80 ps and 350 ps. The run was stopped in the
+repair stage. The trunk's taps and repeaters and the register-tree roots
+below the taps now take no twin.
+
+===================  ==========  ==========  =========  ===========  ==========
+Stage                WNS (ps)    TNS (ps)    Hold (ps)  Utilization  Cell area
+===================  ==========  ==========  =========  ===========  ==========
+Clock tree           -6.3        -6.3        +2.8       60.86%       9,427.9
+Global route         +0.6        0.0         +4.3       62.33%       9,711.1
+Detailed route,      -19.6       -180.9      -1.3       62.33%       9,711.1
+extracted
+===================  ==========  ==========  =========  ===========  ==========

@@ -82,4 +82,11 @@ run N, repaired RTL   repair pass 1   -24.2         -196.3      +6.0       0    
 run N, repaired RTL   repair pass 2   +9.5          0.0         +7.4       0         0      9,610            repair_layout.rst
 run N, repaired RTL   repair stage    +9.7          0.0         +7.7       0         0      9,611            repair_layout.rst
 run N, sign-off       GDS             +9.7          0.0         +7.7       0         0      9,611            repair_layout.rst
+run O, clock slews    clock tree      -8.5          -8.5        +4.1       n/a       n/a    9,368            clock_transition.rst
+run O, clock slews    global route    -17.1         -47.1       +5.1       0         n/a    9,651            clock_transition.rst
+run O, clock slews    detailed route  -32.6         -399.1      +2.6       0         0      9,651            clock_transition.rst
+run O, clock slews    repair stage    -14.7         -14.7       -32.5      0         0      9,719            clock_transition.rst
+run P, twin buffers   clock tree      -6.3          -6.3        +2.8       n/a       n/a    9,428            clock_transition.rst
+run P, twin buffers   global route    +0.6          0.0         +4.3       0         n/a    9,711            clock_transition.rst
+run P, twin buffers   detailed route  -19.6         -180.9      -1.3       0         0      9,711            clock_transition.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

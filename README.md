@@ -26,8 +26,9 @@ runs/run_n_congestion.png.
 
 The design is not signed off (SIGNOFF OPEN), and release 1.0 has not been made: the grant
 rate with all eligible tenants in one bank misses its limit (0.700 against 1.0,
-signoff/pending), so `signoff run --release` cannot pass, and the clock trunks
-leave M6 and M7 on 102 of 282 nets (pending).
+signoff/pending), so `signoff run --release` cannot pass, the clock trunks
+leave M6 and M7 on 102 of 282 nets (pending), and clock pins exceed the SDC's
+clock transition limit (Known issues).
 
 Run N lays out the RTL of commit 428e235, with the three repairs of the
 register handshake and the pick (doc/design_review.rst, H1 to H3), from an
@@ -43,6 +44,19 @@ SIGNOFF FAIL. Commit 28795fb adds those lines and the views of run N, and
 build gave SIGNOFF OPEN: 29 groups passed, the faults 25 of 25, and only the
 goals are open, on the pending grant rate.
 
+The SDC limits the transition on clock paths to 60 ps in both modes. The
+sign-off command installed here judges that limit only at the register clock
+pins at TT (51.0 ps in run N), and run N's layout breaks it elsewhere on the
+clock networks (Known issues). The flow of this commit sizes the clock drivers
+against that limit in the tree and repair stages, and
+scripts/clock_transition.tcl reads every pin of both clock networks in each
+mode at each corner. The flow has not yet been laid out to the end in this
+form: run O, the first version, left 8 of 7,897 clock pins over the limit at
+SS but lost setup and hold in its repair stage, run P was stopped on a
+skew fault in the tree stage that this commit removes, and run Q of this
+commit reached global routing (runs/clock_transition.rst). No layout of the
+current flow has been signed off.
+
 The project's own checks of the finished design in the same `make signoff`
 all passed except the clock-layer rule (pending): scan flush, the four-state
 reset check on the RTL and both netlists, SLVT share, clock skew and
@@ -51,13 +65,14 @@ gates, the equivalence proofs, the floorplan check, the timing models of the
 views, and the failure case of each.
 
 Open: the grant rate with the eligible tenants in one bank (pending), the
-clock-layer rule (pending), release 1.0 with its `--release` verdict, the cell
+clock-layer rule (pending), the clock transition at every clock pin (Known
+issues), a finished and signed-off layout of the current flow, release 1.0 with its `--release` verdict, the cell
 count (66% over the first estimate at 512 tenants), and the items of Known
 weaknesses.
 
 The layout and sign-off figures below come from run N (RTL of commit 428e235,
-flow of commit 6462917); the bench figures come from the commit named in their
-row.
+flow of commit 6462917), except where a row names run O (flow of commit
+358aef6); the bench figures come from the commit named in their row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,7 +90,8 @@ row.
 | Hold, shift, SS / TT / FF | 0 ps | +20.2 / +14.5 / +7.7 ps | sign-off slack, run N |
 | Data transition | 120 ps | no pin over at SS, TT or FF (worst 107.7 ps) | sign-off electrical, run N |
 | Ports behind a buffer | every port | pass | sign-off electrical, run N |
-| Clock transition, port skew (func, SS, `clk_core`) | 60 ps, 62.5 ps | 51.0 ps, 15.0 ps | sign-off clocks, run N |
+| Clock transition at register clock pins (TT), port skew (func, SS, `clk_core`) | 60 ps, 62.5 ps | 51.0 ps, 15.0 ps | sign-off clocks, run N |
+| Clock transition at every pin of both clock networks, func and shift, pins over at SS / TT / FF | 60 ps | run N: 108 / 19 / 9 (89.7 ps at SS); run O: 8 / 5 / 5 of 7,897 (116.3 ps at SS) | run N: report on commit 9bf6360 (Known issues); run O: scripts/clock_transition.tcl |
 | Clock skew at every sink, SRAM pins included, SS | 80 ps | 54.7 ps | scripts/clock_skew.tcl, extracted, run N |
 | Clock insertion at every sink, SS | 350 ps | 337.0 ps | scripts/clock_skew.tcl, extracted, run N |
 | Clock trunks on M6 and M7, routed | no length below M6 | 102 of 282 trunk nets of both clocks leave M6 and M7 (0.94 um median, 6.75 um at most), pending | scripts/clock_layers.tcl, run N |
@@ -119,6 +135,29 @@ floorplan stage derives it:
 | Die width | 203.04 um |
 | Die height | 101.52 um |
 | Core | 198.72 x 97.20 um, 2.16 um margin |
+
+## Known issues
+
+The following items break the SDC's limit on clock paths (60 ps at every
+clock pin) in the layout of commit 9bf6360, which is run N's, as reported by
+a sign-off command newer than the one installed here. The installed command
+does not judge them, and the project's own check scripts/clock_transition.tcl
+was written after run N's build was gone, so it has not read that layout.
+
+| Item | Figure, run N |
+|---|---|
+| ivory_sch:electrical:slew/func/SS | 108 pins over; worst clk_core_sram_0/Y 89.73 ps, clk_core_sram_6/Y 89.52 ps |
+| ivory_sch:electrical:slew/func/TT | 19 pins over; worst clkbuf_3_6__f_u_bitmap/g_group[5].group_clock/A 73.66 ps |
+| ivory_sch:electrical:slew/func/FF | 9 pins over; worst clkbuf_3_6__f_u_bitmap/g_group[5].group_clock/A 72.19 ps |
+| ivory_sch:electrical:slew/shift/SS | 108 pins over; worst clk_core_sram_0/Y 89.73 ps |
+| ivory_sch:electrical, two further items | not named in the report |
+
+Run O, the first layout with the clock drivers sized against the limit, read
+8 / 5 / 5 pins over at SS / TT / FF in each mode with the own check (worst
+116.3 ps, at the input of a leaf buffer of bitmap group 0, whose wire sets
+its transition at every corner), with -14.7 ps of setup at SS and -32.5 ps
+of hold at FF at the end of its repair stage. No layout of the current flow
+has been finished, so each of the items above stays a miss.
 
 ## Known weaknesses
 
@@ -198,7 +237,8 @@ CI calls it through `.ci/run`.
 stage on extracted wires, filler, the final netlists and the GDS, then runs `signoff run
 signoff/ivory_sch.toml` (every group, faults included) and the project's own checks of the
 finished design with their failure cases: scan flush, the four-state reset check on the RTL and
-both netlists, SLVT share, clock skew and insertion at every sink, the clock-layer report on
+both netlists, SLVT share, clock skew and insertion at every sink, the clock transition at
+every pin of both clock networks in each mode and at each corner, the clock-layer report on
 the routed wires and on the route guides (both clocks), the pick-stage timing check, the
 tied-gate check on both netlists, the equivalence proofs, the floorplan check, and the hand-off
 views with the check of their timing models. It takes about four hours on eight threads, and
