@@ -135,3 +135,37 @@ Global route         +0.6        0.0         +4.3       62.33%       9,711.1
 Detailed route,      -19.6       -180.9      -1.3       62.33%       9,711.1
 extracted
 ===================  ==========  ==========  =========  ===========  ==========
+
+5. Run Q
+========
+
+Run Q ran the flow of commit 2e355ba from the same placed stage as runs O and
+P, to global routing. The tree stage gave twins to two buffers below the
+taps, left 13 pins over 48 ps on its estimates (59.2 ps at most), and balanced
+to a mean arrival of 336.9 ps with every tap within 6 ps of it, as in run O
+(343.9 ps and up to 41.9 ps short in run P). On the global routes:
+
+===============================  ==================  ==================
+Figure                           Run O               Run Q
+===============================  ==================  ==================
+Clock pins over 60 ps, SS, func  12, worst 77.9 ps   none, worst 59.8 ps
+Clock skew, every sink, SS       n/a                 59.2 ps
+Clock insertion, SS              n/a                 288.4 ps
+Setup, SS                        -17.1 ps            -2.6 ps
+Hold, FF                         +5.1 ps             +0.2 ps
+Overflow                         0                   0
+===============================  ==================  ==================
+
+The clock figures are scripts/clock_transition.tcl and scripts/clock_skew.tcl
+on the global-route stage, with wires estimated from the global routes,
+which read slews up to 15% lower than extracted wires. Run Q was not routed
+further, so its repair stage, its finished design and its sign-off have not
+been run.
+
+6. Not run
+==========
+
+No layout of the current flow has been finished or signed off, and the own
+check has not read run N's layout. The repair stage's twins and splits on
+extracted wires, which gave run O its detours, have not run again since the
+twins replaced the splits of buffers.

@@ -89,4 +89,6 @@ run O, clock slews    repair stage    -14.7         -14.7       -32.5      0    
 run P, twin buffers   clock tree      -6.3          -6.3        +2.8       n/a       n/a    9,428            clock_transition.rst
 run P, twin buffers   global route    +0.6          0.0         +4.3       0         n/a    9,711            clock_transition.rst
 run P, twin buffers   detailed route  -19.6         -180.9      -1.3       0         0      9,711            clock_transition.rst
+run Q, no trunk twin  clock tree      -8.6          -8.6        +4.1       n/a       n/a    9,362            clock_transition.rst
+run Q, no trunk twin  global route    -2.6          -3.6        +0.2       0         n/a    9,649            clock_transition.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

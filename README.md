@@ -53,9 +53,11 @@ scripts/clock_transition.tcl reads every pin of both clock networks in each
 mode at each corner. The flow has not yet been laid out to the end in this
 form: run O, the first version, left 8 of 7,897 clock pins over the limit at
 SS but lost setup and hold in its repair stage, run P was stopped on a
-skew fault in the tree stage that this commit removes, and run Q of this
-commit reached global routing (runs/clock_transition.rst). No layout of the
-current flow has been signed off.
+skew fault in the tree stage that commit 2e355ba removes, and run Q of that
+commit was routed globally only, with no clock pin over 60 ps on the global
+routes (59.8 ps at most), 59.2 ps of skew and -2.6 ps of setup
+(runs/clock_transition.rst). No layout of the current flow has been finished
+or signed off.
 
 The project's own checks of the finished design in the same `make signoff`
 all passed except the clock-layer rule (pending): scan flush, the four-state
