@@ -757,16 +757,18 @@ register tree, and port registers stay on ungated leaves. The ``clk_reg`` trunk 
 ``reg_bridge`` and follows the same rules.
 
 The clock slew limit holds at every pin of both clock networks, in both
-modes and at every corner. Once the tree is built, and again on extracted
-wires in the repair stage, the driver of each clock net with a pin over the
-stage's target (48 ps on estimated wires, 52 ps on extracted ones) gets the
-next stronger cell. A buffer that is already the strongest gets a twin on
-its input net, which takes half of its loads, except the trunk's taps and
-repeaters and the register-tree roots below the taps, which the balance
-delays as one group. A clock gate's net that still has a pin over the limit
-is split by a buffer, and a clock net driven straight from its port gets a
-buffer at the pin. Each SRAM's two clock pins (50 fF) are driven by a
-BUFx24.
+modes and at every corner. Once the tree is built, the driver of each clock
+net with a pin over its target on estimated wires (48 ps at the sinks,
+36 ps at the pins of clock buffers and clock gates, whose nets gain the most
+wire in the detailed route) gets the next stronger cell. A buffer that is
+already the strongest gets a twin on its input net, which takes half of its
+loads, except the trunk's taps and repeaters and the register-tree roots
+below the taps, which the balance delays as one group. A net that still has
+a pin over the limit and whose driver takes no twin is split by a buffer,
+and a clock net driven straight from its port gets a buffer at the pin. On
+extracted wires in the repair stage, the driver of each clock net with a pin
+over 52 ps gets the next stronger cell, and no net is added there. Each
+SRAM's two clock pins (50 fF) are driven by a BUFx24.
 
 The clock and slew targets are as follows. Skew and insertion delay are
 measured at every sink of ``clk_core``, including the SRAM clock pins.

@@ -11,8 +11,10 @@
 # the slow corner and gives the driver of each such net the next stronger
 # cell of its kind, in its own threshold voltage. A buffer that is already
 # the strongest of its kind gets a twin that takes half of its loads. Where
-# a clock gate drives the net and a pin is over the limit itself, the net is
-# split by a buffer, and a net driven by a port gets a buffer at the port.
+# the driver can take no twin (a clock gate, a trunk tap or repeater, a
+# register-tree root, or a buffer left with one load) and a pin is over the
+# limit itself, the net is split by a buffer, and a net driven by a port gets
+# a buffer at the port.
 # Rounds repeat until no pin is over the target, since a stronger cell loads
 # the net ahead of it more.
 
@@ -64,12 +66,18 @@ proc stronger_clock_master {master_name} {
 # Pins of both clock networks over the target on either edge, as {iterm
 # slew} pairs. The timer holds propagated clock pins to the data limit in its
 # own transition report, so the pins are found by walking the networks and
-# read one at a time.
-proc clock_slew_violators {target} {
+# read one at a time. Where an inner target is given, it holds the pins of
+# clock buffers and clock gates, and the target the sinks.
+proc clock_slew_violators {target {inner_target ""}} {
     sta::worst_slack_cmd max
     set found {}
     foreach entry [clock_network_nets] {
         foreach iterm [[lindex $entry 0] getITerms] {
+            set limit $target
+            if {$inner_target ne ""
+                    && [clock_cell_kind [[$iterm getInst] getMaster]] in {repeater gate}} {
+                set limit $inner_target
+            }
             set name [iterm_name $iterm]
             set pin [sta::find_pin $name]
             if {$pin eq "NULL" || $pin eq ""} {
@@ -80,7 +88,7 @@ proc clock_slew_violators {target} {
             foreach edge {rise fall} {
                 set slew [expr {max($slew, [$vertex slew $edge max] * 1e12)}]
             }
-            if {$slew > $target} {
+            if {$slew > $limit} {
                 lappend found $iterm $slew
             }
         }
@@ -245,12 +253,21 @@ proc buffer_clock_port {net} {
 
 # Parasitics are estimated again after each round by the given command; on
 # extracted wires, which a stronger cell leaves as they are, it is empty.
-# Returns the number of pins still over the target after the last round.
-proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
-    if {$target >= $::clock_slew_limit} {
-        error "clock slews: target $target ps is not below the limit $::clock_slew_limit ps"
+# With restructure 0 the drivers are only made stronger: a twin, a split
+# buffer or a port buffer brings new nets, which have no extracted wires to
+# judge until they are routed. An inner target, where given, holds the pins
+# of clock buffers and clock gates (clock_slew_violators). Returns the number
+# of pins still over their target after the last round.
+proc repair_clock_slews {target label {estimate {}} {rounds 6} {restructure 1} {inner_target ""}} {
+    foreach value [list $target $inner_target] {
+        if {$value ne "" && $value >= $::clock_slew_limit} {
+            error "clock slews: target $value ps is not below the limit $::clock_slew_limit ps"
+        }
     }
-    set violators [clock_slew_violators $target]
+    if {$inner_target ne ""} {
+        set label "$label (inner pins $inner_target ps)"
+    }
+    set violators [clock_slew_violators $target $inner_target]
     for {set round 1} {$round <= $rounds && [llength $violators] > 0} {incr round} {
         set drivers [dict create]
         set ports [dict create]
@@ -267,7 +284,9 @@ proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
                 if {[llength [$net getBTerms]] == 0} {
                     error "clock slews: [$net getName] has no driver"
                 }
-                dict set ports [$net getName] $net
+                if {$restructure} {
+                    dict set ports [$net getName] $net
+                }
                 continue
             }
             set driver_name [[$driver getInst] getName]
@@ -285,8 +304,10 @@ proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
             if {$next ne ""} {
                 $inst swapMaster [[ord::get_db] findMaster $next]
                 incr resized
-            } elseif {[clonable_clock_driver $inst]} {
-                incr cloned [clone_clock_driver $inst $net]
+            } elseif {!$restructure} {
+                continue
+            } elseif {[clonable_clock_driver $inst] && [clone_clock_driver $inst $net]} {
+                incr cloned
             } elseif {$slew > $::clock_slew_limit} {
                 incr split [split_clock_net $inst $net]
             }
@@ -302,7 +323,7 @@ proc repair_clock_slews {target label {estimate {}} {rounds 6}} {
         if {$estimate ne ""} {
             uplevel #0 $estimate
         }
-        set violators [clock_slew_violators $target]
+        set violators [clock_slew_violators $target $inner_target]
     }
     set left [expr {[llength $violators] / 2}]
     set worst 0.0

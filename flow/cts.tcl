@@ -31,16 +31,22 @@ set_propagated_clock [all_clocks]
 source flow/trunk_split.tcl
 estimate_parasitics -placement
 
-# Clock drivers are made stronger until every clock pin lies within the
+# Clock drivers are made stronger until every clock pin lies within its
 # target, before the branches are balanced. The wires are estimated on M5
 # as in the tree stage; the platform's clock wire values read up to half as
-# much again. The target keeps 12 ps of the SDC's 60 ps in hand for the
-# routed wires, which the repair stage reads and mends again.
+# much again. The sinks' target keeps 12 ps of the SDC's 60 ps in hand for
+# the routed wires. The nets between clock buffers and gates come out of the
+# detailed route on M6 and M7 further over their estimate, since each of
+# their pins takes a via stack that the estimate leaves out, so the pins of
+# clock buffers and gates are held to 36 ps. On the routed clock network of
+# run Q, every such pin over 56 ps read 37.6 ps or more on these estimates,
+# and every sink at most 53.0 ps after the route with 46.3 ps here.
 source flow/clock_slew.tcl
-set clock_slew_target 48.0
+set clock_slew_target       48.0
+set clock_slew_inner_target 36.0
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_clock_slews $clock_slew_target tree {estimate_parasitics -placement}
+repair_clock_slews $clock_slew_target tree {estimate_parasitics -placement} 6 1 $clock_slew_inner_target
 source $rc_tcl
 estimate_parasitics -placement
 

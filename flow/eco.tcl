@@ -131,10 +131,14 @@ puts "port buffers: $port_buffers output ports driven by a cell other than a buf
 # clock pin lies over the target, before the branches are balanced, and each
 # pass does the same on the wires of the pass before, ahead of its repair.
 # The target keeps 8 ps of the SDC's 60 ps in hand for sign-off's own
-# extraction and for the pass's new wires.
+# extraction and for the pass's new wires. This stage only resizes: a twin
+# or a split buffer brings new nets that have no extracted wires to judge
+# until routed, and the incremental route on M6 and M7 can give such a net
+# several times the wire of its span, so the clock network is shaped in the
+# tree stage and kept here.
 source flow/clock_slew.tcl
 set clock_slew_target 52.0
-repair_clock_slews $clock_slew_target eco
+repair_clock_slews $clock_slew_target eco {} 6 0
 
 # ------------------------------------------------------------------------------
 # Clock balance
@@ -357,7 +361,7 @@ proc repair_rules {} {
 # Timing repair leaves some long nets over the transition limit, so the
 # design rules are repaired before and after it
 proc repair_pass {} {
-    repair_clock_slews $::clock_slew_target pass
+    repair_clock_slews $::clock_slew_target pass {} 6 0
     repair_rules
     repair_timing -setup -setup_margin $::setup_margin
     with_scan_enable {

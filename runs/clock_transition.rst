@@ -157,15 +157,47 @@ Overflow                         0                   0
 ===============================  ==================  ==================
 
 The clock figures are scripts/clock_transition.tcl and scripts/clock_skew.tcl
-on the global-route stage, with wires estimated from the global routes,
-which read slews up to 15% lower than extracted wires. Run Q was not routed
-further, so its repair stage, its finished design and its sign-off have not
-been run.
+on the global-route stage, with wires estimated from the global routes.
+
+Run Q was then routed in detail with the same flow (0 violations, 1,527 s)
+and taken into the repair stage. On extracted wires 65 clock pins read over
+52 ps, 24 of them over 60 ps, the worst 77.4 ps: the inputs of the leaf
+buffers below the centre tap's first buffer (75.5 to 77.4 ps) and of the
+leaf buffers of bitmap groups 5, 7 and 10 (60.4 to 70.9 ps), whose root
+buffers drive eight leaf buffers each. The pins that read over 56 ps once
+routed had read from 37.6 ps (up to 54.6 ps) on the tree stage's M5
+estimates, whereas the sinks read at most 46.3 ps there and 53.0 ps once
+routed. The repair stage resized 13 drivers and gave 5 twins;
+each pass's incremental route gave the new nets long wires (the net from
+the clock gate of bitmap group 10 to its root buffer and that buffer's twin
+carried 19.9 fF of wire over a span of 25 um), and each pass read more and
+worse pins than the one before::
+
+    clock slews eco round 1: 65 pins over 52.0 ps, worst 77.4 ps; 10 drivers stronger, 1 cloned
+    clock slews pass round 1: 56 pins over 52.0 ps, worst 127.7 ps; 10 drivers stronger, 1 cloned
+    clock slews pass round 1: 48 pins over 52.0 ps, worst 178.2 ps; 7 drivers stronger, 2 cloned, 2 nets split
+    clock slews pass: 20 pins over 52.0 ps left, worst 103.2 ps
+
+===================  ==========  ==========  =========  ===========  ==========
+Stage                WNS (ps)    TNS (ps)    Hold (ps)  Utilization  Cell area
+===================  ==========  ==========  =========  ===========  ==========
+Detailed route,      -22.7       -350.6      +4.5       62.01%       9,649.4
+extracted
+Repair pass 1        -33.0       -404.1      -21.5      62.25%       9,695.5
+Repair pass 2        -25.3       -350.0      -53.8      62.40%       9,725.5
+===================  ==========  ==========  =========  ===========  ==========
+
+The third pass's legalization then stopped the stage (DPL-0033): drivers
+that had taken a twin had been moved to the centre of their half of the
+loads, kept their cell and so were locked, and stood off the site grid.
+Run Q has no finished design. Since then the repair stage only resizes
+clock drivers, and the tree stage holds the pins of clock buffers and clock
+gates to 36 ps on its estimates.
 
 6. Not run
 ==========
 
-No layout of the current flow has been finished or signed off, and the own
-check has not read run N's layout. The repair stage's twins and splits on
-extracted wires, which gave run O its detours, have not run again since the
-twins replaced the splits of buffers.
+No layout of the current flow, whose repair stage only resizes clock drivers
+and whose tree stage holds the pins of clock buffers and clock gates to 36 ps,
+has been finished or signed off, and the own check has not read run N's
+layout.
