@@ -764,8 +764,9 @@ wire in the detailed route) gets the next stronger cell. A buffer that is
 already the strongest gets a twin on its input net, which takes half of its
 loads, except the trunk's taps and repeaters and the register-tree roots
 below the taps, which the balance delays as one group. A net that still has
-a pin over the limit and whose driver takes no twin is split by a buffer,
-and a clock net driven straight from its port gets a buffer at the pin. On
+a pin over the limit and whose driver takes no twin is split by a buffer in
+front of the half of its loads on the far side of their longer axis, and a
+clock net driven straight from its port gets a buffer at the pin. On
 extracted wires in the repair stage, the driver of each clock net with a pin
 over 52 ps gets the next stronger cell, and no net is added there. Each
 SRAM's two clock pins (50 fF) are driven by a BUFx24.

@@ -123,35 +123,66 @@ proc add_clock_buffer {net loads x y kind} {
     [$inst findITerm Y] connect $output
 }
 
-# A buffer in front of the half of a net's loads that lies farther from its
-# driver, halfway between the driver and their centre, so that both stages
-# drive about half of the wire. A net with one load gets a repeater halfway.
+# The loads are halved on either side of the longer axis of their bounding
+# box, as for a twin, and a buffer goes in front of the half whose centre
+# lies farther from the driver, halfway between the driver and that centre,
+# so that both stages drive about half of the wire and the new net stays on
+# one side. A net with one load gets a repeater halfway.
 proc split_clock_net {driver net} {
     lassign [inst_center $driver] dx dy
     set loads {}
+    set x0 Inf
+    set x1 -Inf
+    set y0 Inf
+    set y1 -Inf
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         lassign [inst_center [$iterm getInst]] x y
-        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+        lappend loads [list $iterm $x $y]
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
     }
     if {[llength $loads] == 0} {
         return 0
     }
-    set loads [lsort -real -decreasing -index 0 $loads]
-    set far [lrange $loads 0 [expr {max([llength $loads] / 2, 1) - 1}]]
-    set iterms {}
-    set sx 0.0
-    set sy 0.0
-    foreach load $far {
-        lassign $load distance iterm x y
-        lappend iterms $iterm
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+    set axis  [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half  [expr {max([llength $loads] / 2, 1)}]
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    if {[llength [lindex $groups 1]] == 0} {
+        set groups [list {} [lindex $groups 0]]
     }
-    set count [llength $far]
-    add_clock_buffer $net $iterms [expr {($dx + $sx / $count) / 2.0}] [expr {($dy + $sy / $count) / 2.0}] split
+    set best -1.0
+    foreach group $groups {
+        if {[llength $group] == 0} {
+            continue
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach load $group {
+            lassign $load iterm x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$distance > $best} {
+            set best $distance
+            set far $group
+            set fx $cx
+            set fy $cy
+        }
+    }
+    set iterms {}
+    foreach load $far {
+        lappend iterms [lindex $load 0]
+    }
+    add_clock_buffer $net $iterms [expr {($dx + $fx) / 2.0}] [expr {($dy + $fy) / 2.0}] split
     return 1
 }
 

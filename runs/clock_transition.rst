@@ -194,10 +194,65 @@ Run Q has no finished design. Since then the repair stage only resizes
 clock drivers, and the tree stage holds the pins of clock buffers and clock
 gates to 36 ps on its estimates.
 
-6. Not run
+6. Run R
+========
+
+Run R ran the flow of commit 5ad3111 from an empty build folder on 12
+threads. Synthesis, floorplan and placement gave the same placed stage as
+runs O to Q. The tree stage held the pins of clock buffers and clock gates
+to 36 ps and the sinks to 48 ps on its M5 estimates::
+
+    clock slews tree (inner pins 36.0 ps) round 1: 479 pins over 48.0 ps, worst 95.3 ps; 76 drivers stronger, 8 cloned, 0 nets split, 1 ports buffered
+    clock slews tree (inner pins 36.0 ps) round 6: 28 pins over 48.0 ps, worst 57.4 ps; 1 drivers stronger, 1 cloned, 0 nets split, 0 ports buffered
+    clock slews tree (inner pins 36.0 ps): 23 pins over 48.0 ps left, worst 57.4 ps
+
+On the global routes no clock pin read over 60 ps (59.8 ps at most, at an
+SRAM clock pin), but the skew at every sink was 103.1 ps against 80 ps
+(223.7 to 326.7 ps). The sinks of bitmap groups 3, 4, 6, 12 and 13 came
+about 45 ps after the others, through one buffer more. That buffer split
+the net of the centre tap's first register-tree buffer, a BUFx24 that may
+take no twin, and it took the half of the loads farthest from the driver by
+distance alone: one leaf buffer 26 um west of the driver and three 17 to
+44 um east of it, so the new buffer stood 9 um east of the driver and the
+west leaf's branch ran east and back.
+
+The detailed route ended with 0 violations. On extracted wires at the start
+of the repair stage, 7 clock pins read over 52 ps and none over 60 ps (58.5 ps
+at most), and none of their drivers had a stronger cell left::
+
+    clock slews eco round 1: 7 pins over 52.0 ps, worst 58.5 ps; 0 drivers stronger, 0 cloned, 0 nets split, 0 ports buffered
+    clock balance: 5991 sinks, earliest 246.7 ps, latest 370.8 ps, floor 315.8 ps
+    clock balance: 111 delay buffers, sinks from 294.7 to 370.8 ps
+
+The balance brought the skew within 80 ps (76.1 ps), but the late groups
+set the insertion at 370.8 ps against 350 ps. The first repair pass's
+incremental route then stopped on a scan-enable pin without access point
+(DRT-1231, ``u_replenish/g_class[23].entry[13]``, whose only new neighbour
+was a hold buffer in the row below), and the stage's fallback, which takes
+every signal wire out and routes again in the same session, read 5,305
+violations after the first tenth of its first iteration, the count at which
+the stopped route had ended, and 5,306 after 20 iterations; the detailed
+route stage, in a session of its own, had routed the whole block to 0
+violations. The second pass kept the 5,306. The run
+was stopped in the third pass and has no finished design.
+
+===================  ==========  ==========  =========  ===========  ==========
+Stage                WNS (ps)    TNS (ps)    Hold (ps)  Utilization  Cell area
+===================  ==========  ==========  =========  ===========  ==========
+Clock tree           -16.2       -23.0       +4.0       60.86%       9,427.3
+Global route         -4.0        -8.9        +6.0       62.26%       9,697.7
+Detailed route,      -26.9       -417.6      +6.1       62.26%       9,697.7
+extracted
+Repair pass 1        -28.9       -176.5      -1.8       62.44%       9,732.2
+===================  ==========  ==========  =========  ===========  ==========
+
+Since run R, a split buffer takes the half of the loads on one side of the
+longer axis of their bounding box, as a twin does.
+
+7. Not run
 ==========
 
-No layout of the current flow, whose repair stage only resizes clock drivers
-and whose tree stage holds the pins of clock buffers and clock gates to 36 ps,
-has been finished or signed off, and the own check has not read run N's
-layout.
+No layout of the current flow has been finished or signed off, and the own
+check has not read run N's layout. The repair stage's fallback after
+DRT-1231 has not been replaced: a second detailed route in the same session
+starts from the stopped route's violations.

@@ -91,4 +91,13 @@ run P, twin buffers   global route    +0.6          0.0         +4.3       0    
 run P, twin buffers   detailed route  -19.6         -180.9      -1.3       0         0      9,711            clock_transition.rst
 run Q, no trunk twin  clock tree      -8.6          -8.6        +4.1       n/a       n/a    9,362            clock_transition.rst
 run Q, no trunk twin  global route    -2.6          -3.6        +0.2       0         n/a    9,649            clock_transition.rst
+run Q, no trunk twin  detailed route  -22.7         -350.6      +4.5       0         0      9,649            clock_transition.rst
+run Q, no trunk twin  repair pass 1   -33.0         -404.1      -21.5      0         0      9,696            clock_transition.rst
+run Q, no trunk twin  repair pass 2   -25.3         -350.0      -53.8      0         0      9,726            clock_transition.rst
+run Q, no trunk twin  stopped         n/a           n/a         n/a        0         n/a    n/a              clock_transition.rst
+run R, inner target   clock tree      -16.2         -23.0       +4.0       n/a       n/a    9,427            clock_transition.rst
+run R, inner target   global route    -4.0          -8.9        +6.0       0         n/a    9,698            clock_transition.rst
+run R, inner target   detailed route  -26.9         -417.6      +6.1       0         0      9,698            clock_transition.rst
+run R, inner target   repair pass 1   -28.9         -176.5      -1.8       0         5,306  9,732            clock_transition.rst
+run R, inner target   stopped         n/a           n/a         n/a        0         5,306  n/a              clock_transition.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================
