@@ -21,6 +21,7 @@ include flow/synth.mk
 
 # Every stage restarts when the content of its inputs changes. Each stamp is
 # rewritten only then, and the stage's database depends on the stamp alone.
+# A stage with a STAGE_RUN_<stage> command runs that in place of its script.
 OPENROAD     = openroad -exit -no_init -threads $(THREADS)
 STAMP        = sh flow/stamp.sh
 STAMPS       = $(PNR_DIR)/stamps
@@ -51,7 +52,7 @@ $(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "pnr: $(1)"
 	@start=$$$$(date +%s); \
-	if $$(OPENROAD) flow/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1; then \
+	if $$(or $$(STAGE_RUN_$(1)),$$(OPENROAD) flow/$(2).tcl) > $(PNR_DIR)/logs/$(1).log 2>&1; then \
 	    echo "pnr: $(1) done in $$$$(( $$$$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/$(1).log; \
 	else \
 	    tail -n 20 $(PNR_DIR)/logs/$(1).log; \

@@ -6,7 +6,19 @@ source flow/session.tcl
 source flow/legalize.tcl
 
 set clock_tree_built 1
-open_stage $pnr_dir/5_2_route.odb
+
+# A stage resumed after pass N (ECO_RESUME_PASS) opens that pass's database,
+# routed in a session of its own (route_incremental), and goes on with the
+# next pass; the steps before the first pass are in that database already.
+set resume_pass [expr {[info exists ::env(ECO_RESUME_PASS)] ? $::env(ECO_RESUME_PASS) : 0}]
+if {![string is integer -strict $resume_pass] || $resume_pass < 0} {
+    error "ECO_RESUME_PASS=$resume_pass is not a pass"
+}
+if {$resume_pass > 0} {
+    open_stage $pnr_dir/5_3_eco.rerouted_$resume_pass.odb
+} else {
+    open_stage $pnr_dir/5_2_route.odb
+}
 
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -57,10 +69,12 @@ proc extract_wires {db spef} {
     }
 }
 
-write_db $pnr_dir/5_3_eco.start.odb
-extract_wires $pnr_dir/5_3_eco.start.odb $pnr_dir/5_3_eco.before.spef
-write_stage_report 5_3_eco_before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.drv_before.rpt
+if {$resume_pass == 0} {
+    write_db $pnr_dir/5_3_eco.start.odb
+    extract_wires $pnr_dir/5_3_eco.start.odb $pnr_dir/5_3_eco.before.spef
+    write_stage_report 5_3_eco_before
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.drv_before.rpt
+}
 
 # ------------------------------------------------------------------------------
 # Changes
@@ -89,7 +103,9 @@ proc start_pass {} {
     global_route -start_incremental
 }
 
-start_pass
+if {$resume_pass == 0} {
+    start_pass
+}
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -138,7 +154,9 @@ puts "port buffers: $port_buffers output ports driven by a cell other than a buf
 # tree stage and kept here.
 source flow/clock_slew.tcl
 set clock_slew_target 52.0
-repair_clock_slews $clock_slew_target eco {} 6 0
+if {$resume_pass == 0} {
+    repair_clock_slews $clock_slew_target eco {} 6 0
+}
 
 # ------------------------------------------------------------------------------
 # Clock balance
@@ -311,36 +329,38 @@ proc delay_ahead {pin sinks name} {
     return $added
 }
 
-set all_sinks [clock_sinks [$block findNet clk_core]]
-set latest [lindex [arrivals $all_sinks] end]
-set floor  [expr {$latest - $skew_goal}]
-puts [format "clock balance: %d sinks, earliest %.1f ps, latest %.1f ps, floor %.1f ps" \
-    [llength $all_sinks] [lindex [arrivals $all_sinks] 0] $latest $floor]
+if {$resume_pass == 0} {
+    set all_sinks [clock_sinks [$block findNet clk_core]]
+    set latest [lindex [arrivals $all_sinks] end]
+    set floor  [expr {$latest - $skew_goal}]
+    puts [format "clock balance: %d sinks, earliest %.1f ps, latest %.1f ps, floor %.1f ps" \
+        [llength $all_sinks] [lindex [arrivals $all_sinks] 0] $latest $floor]
 
-set added 0
-foreach side {west centre east} {
-    set tap [$block findInst clk_core_tap_$side]
-    incr added [delay_ahead [$tap getName]/A [clock_sinks [[$tap findITerm Y] getNet]] clk_core_eco_tap]
-}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-        if {[llength $sinks] > 0} {
-            incr added [delay_ahead [$inst getName]/CLK $sinks clk_core_eco_gate]
+    set added 0
+    foreach side {west centre east} {
+        set tap [$block findInst clk_core_tap_$side]
+        incr added [delay_ahead [$tap getName]/A [clock_sinks [[$tap findITerm Y] getNet]] clk_core_eco_tap]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+            if {[llength $sinks] > 0} {
+                incr added [delay_ahead [$inst getName]/CLK $sinks clk_core_eco_gate]
+            }
         }
     }
-}
-foreach side {west centre east} {
-    set regs [$block findNet clk_core_tap_${side}_regs]
-    if {$regs eq "NULL"} {
-        error "no register tree below tap $side"
+    foreach side {west centre east} {
+        set regs [$block findNet clk_core_tap_${side}_regs]
+        if {$regs eq "NULL"} {
+            error "no register tree below tap $side"
+        }
+        set root [[$regs getFirstOutput] getInst]
+        set sinks [clock_sinks [[$root findITerm Y] getNet] 0]
+        incr added [delay_ahead [$root getName]/A $sinks clk_core_eco_regs]
     }
-    set root [[$regs getFirstOutput] getInst]
-    set sinks [clock_sinks [[$root findITerm Y] getNet] 0]
-    incr added [delay_ahead [$root getName]/A $sinks clk_core_eco_regs]
+    set values [arrivals $all_sinks]
+    puts [format "clock balance: %d delay buffers, sinks from %.1f to %.1f ps" $added [lindex $values 0] [lindex $values end]]
 }
-set values [arrivals $all_sinks]
-puts [format "clock balance: %d delay buffers, sinks from %.1f to %.1f ps" $added [lindex $values 0] [lindex $values end]]
 
 # ------------------------------------------------------------------------------
 # Repair and routing
@@ -521,15 +541,23 @@ proc route_pass {pass} {
 }
 
 # The incremental route can stop on a pin that has no access point left
-# (DRT-1231 on a scan-enable pin of a cell that the pass had not touched,
-# clean run at commit 607b1fd). Taking that cell's nets out and routing again
-# in the same session stalled at 527 violations, and computing pin access
-# after legalization found no pin without access point. On that error every
-# signal wire is taken out, the guides kept, and the design routed afresh, so
-# that the stage ends and sign-off judges the routing. On the routed stage of
-# that run the fresh route still ended with the same 527 violations at the
-# same places as the retry, so their cause lay in the pass's placement,
-# which the padding of new cells in each pass now changes.
+# (DRT-1231 on a scan-enable pin of a cell that the pass had not touched:
+# clean run at commit 607b1fd, and u_replenish/g_class[23].entry[13] in the
+# first pass of runs R and S). A detailed route called again in the same
+# session starts from the stopped route's own results: in run R it read
+# 5,305 violations after the first tenth of its first iteration and ended
+# at 5,306, whereas a fresh session's pin access on that pass's placement
+# found an access point for every pin. A session of its own stopped on the
+# same pin in run S, and routed past it once the nets of that pin's cell had
+# lost their wires. So where flow/eco_run.sh runs the stage
+# (ECO_REROUTE_OUTSIDE=1), the pass's database is written before its route
+# and the session ends; flow/eco_reroute.tcl takes the wires off the nets of
+# the cell and routes the pass in a session of its own, and the stage
+# resumes with the next pass (ECO_RESUME_PASS).
+# Otherwise, as in a fault case that runs this script alone, every signal
+# wire is taken out, the guides kept, and the design routed again in the
+# same session, so that the stage ends and sign-off judges the routing.
+# New and resized cells are padded in each pass (route_pass).
 proc route_incremental {pass} {
     set log $::report_dir/5_3_eco.route_$pass.log
     set route [list detailed_route \
@@ -545,6 +573,14 @@ proc route_incremental {pass} {
     close $file
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
         error $message
+    }
+    if {[info exists ::env(ECO_REROUTE_OUTSIDE)] && $::env(ECO_REROUTE_OUTSIDE) eq "1"} {
+        write_db $::pnr_dir/5_3_eco.reroute_$pass.odb
+        set file [open $::pnr_dir/5_3_eco.resume w]
+        puts $file "$pass $pin"
+        close $file
+        puts "eco pass $pass: $pin has no access point, the pass is routed in a session of its own"
+        exit 0
     }
     set cleared 0
     foreach net [$::block getNets] {
@@ -566,7 +602,7 @@ set repair_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 
 if {![string is integer -strict $repair_passes] || $repair_passes < 1} {
     error "ECO_PASSES=$repair_passes is not a count of passes"
 }
-for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+for {set pass [expr {$resume_pass + 1}]} {$pass <= $repair_passes} {incr pass} {
     if {$pass > 1} {
         write_db $pnr_dir/5_3_eco.pass_[expr {$pass - 1}].odb
         extract_wires $pnr_dir/5_3_eco.pass_[expr {$pass - 1}].odb $pnr_dir/5_3_eco.pass_[expr {$pass - 1}].spef

@@ -11,7 +11,12 @@ ROUTE_STAGES = 5_1_grt:global_route:$(PNR_DIR)/4_cts.odb \
                6_final:finish:$(PNR_DIR)/5_3_eco.odb
 
 EXTRA_5_1_grt = scripts/clock_network.tcl flow/trunk_guides.tcl flow/legalize.tcl
-EXTRA_5_3_eco = flow/legalize.tcl flow/extract.tcl scripts/clock_network.tcl flow/trunk_guides.tcl flow/clock_slew.tcl
+EXTRA_5_3_eco = flow/legalize.tcl flow/extract.tcl scripts/clock_network.tcl flow/trunk_guides.tcl flow/clock_slew.tcl \
+                flow/eco_run.sh flow/eco_reroute.tcl
+
+# The repair stage routes a pass in a session of its own where its route
+# stops on a pin without access point (flow/eco.tcl, route_incremental)
+STAGE_RUN_5_3_eco = sh flow/eco_run.sh
 
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 
