@@ -36,13 +36,18 @@ nets with a pin over a target below the limit, in rounds:
 * a buffer that is already a BUFx24 gets a twin on the same input net, which
   takes the half of the loads on one side of the net's longer axis, each
   buffer placed at the centre of its half (run P);
-* a net driven by a clock gate that is still over the limit itself gets a
-  buffer halfway to its farther loads (in run O, every strongest driver);
+* a net whose driver takes no twin (a clock gate, a trunk tap or repeater, a
+  register-tree root) and that is still over the limit itself gets a buffer
+  in front of the half of its loads on the far side of their longer axis,
+  halfway to their centre (by distance alone up to run R; in run O, every
+  strongest driver);
 * a clock net driven by its port gets a buffer at the pin (``clk_reg``).
 
-The tree stage repairs to 48 ps on wires estimated on M5 and the repair
-stage to 52 ps on extracted wires, before the clock balance and at the start
-of each pass. The SRAM clock buffers are BUFx24.
+The tree stage repairs on wires estimated on M5, to 48 ps at the sinks and
+36 ps at the pins of clock buffers and gates (since run R). The repair stage
+only resizes drivers (since run R), to 52 ps on extracted wires, before the
+clock balance and at the start of each pass. The SRAM clock buffers are
+BUFx24.
 
 A repair on the global routes, between the two global routes of that stage,
 was tried for run P and taken out again: after it had added twin buffers by
@@ -249,10 +254,113 @@ Repair pass 1        -28.9       -176.5      -1.8       62.44%       9,732.2
 Since run R, a split buffer takes the half of the loads on one side of the
 longer axis of their bounding box, as a twin does.
 
-7. Not run
+7. Run S
+========
+
+Run S ran the flow with the split buffer on one side of the loads' longer
+axis, from run R's placed stage on 12 threads. The tree stage gave the same
+figures as run R's (21 pins over 48 ps left on its estimates, 57.4 ps at
+most), with 9,402.0 um2 of cells against 9,427.3. On the global routes no
+clock pin read over 60 ps (59.8 ps at most), the skew at every sink was
+68.8 ps and the insertion 305.5 ps, against 103.1 ps and 326.7 ps in run R.
+The detailed route ended with 0 violations.
+
+scripts/clock_transition.tcl on the routed database at the start of the
+repair stage (``5_3_eco.start.odb``, wires extracted, before any repair),
+both clocks, 7,831 clock pins:
+
+=====  ======================  ======================  ======================
+Mode   SS                      TT                      FF
+=====  ======================  ======================  ======================
+func   0 over 60 ps, 56.9 ps   0 over 60 ps, 52.1 ps   0 over 60 ps, 51.6 ps
+shift  0 over 60 ps, 56.9 ps   0 over 60 ps, 52.1 ps   0 over 60 ps, 51.6 ps
+=====  ======================  ======================  ======================
+
+The worst pin at each corner is the input of a leaf buffer of bitmap
+group 7. On the same database scripts/clock_skew.tcl read 83.5 ps of skew
+(249.0 to 332.5 ps), which the repair stage's balance brought to 67.1 ps with 22
+delay buffers (265.4 to 332.5 ps)::
+
+    clock slews eco round 1: 7 pins over 52.0 ps, worst 56.9 ps; 0 drivers stronger, 0 cloned, 0 nets split, 0 ports buffered
+    clock balance: 5991 sinks, earliest 249.0 ps, latest 332.5 ps, floor 277.5 ps
+    clock balance: 22 delay buffers, sinks from 265.4 to 332.5 ps
+
+The first repair pass's route stopped on the same pin as in run R
+(DRT-1231, ``u_replenish/g_class[23].entry[13]``, pin SE), although no cell
+next to it was new or moved in run S, and a session of its own stopped on
+it too. With the wires taken off the five nets of that cell, a session of
+its own routed the pass to 0 violations in 6 minutes 44 seconds (5,930
+violations after the first iteration, 511 after the second). The repair
+stage now does so (flow/eco_run.sh, flow/eco_reroute.tcl). In run S this
+step and the resumed stage after it were run by hand, with the same scripts
+and settings, since the stage had been started before the step existed.
+
+The second and third passes routed in the stage's own session, each to 0
+violations. The repair stage ended at -10.5 ps of setup at SS, on the third
+pipeline stage of bank 1 (``b3_word[37]``), and +5.7 ps of hold at FF. The
+first pass read -119.9 ps on extracted wires after its route, the second
+-48.4 ps. No clock driver had a stronger cell left in any pass::
+
+    clock slews pass: 11 pins over 52.0 ps left, worst 56.9 ps
+    clock slews pass: 11 pins over 52.0 ps left, worst 56.8 ps
+    clock slews final: 11 pins over 52.0 ps left, worst 56.8 ps
+
+===================  ==========  ==========  =========  ===========  ==========
+Stage                WNS (ps)    TNS (ps)    Hold (ps)  Utilization  Cell area
+===================  ==========  ==========  =========  ===========  ==========
+Clock tree           -16.2       -23.0       +4.0       60.73%       9,402.0
+Global route         -12.7       -50.7       +6.2       62.13%       9,673.1
+Detailed route,      -43.9       -694.6      +1.8       62.13%       9,673.1
+extracted
+Repair pass 1        -119.9      -1,942.3    +7.5       62.23%       9,692.4
+Repair pass 2        -48.4       -638.0      +7.5       62.26%       9,697.6
+Repair stage         -10.5       -69.8       +5.7       62.28%       9,700.7
+===================  ==========  ==========  =========  ===========  ==========
+
+The project's own checks on the finished design (``6_final.odb``):
+
+=====  ======================  ======================  ======================
+Mode   SS                      TT                      FF
+=====  ======================  ======================  ======================
+func   0 over 60 ps, 56.8 ps   0 over 60 ps, 52.0 ps   0 over 60 ps, 51.5 ps
+shift  0 over 60 ps, 56.8 ps   0 over 60 ps, 52.0 ps   0 over 60 ps, 51.5 ps
+=====  ======================  ======================  ======================
+
+scripts/clock_skew.tcl read 57.9 ps of skew and 333.3 ps of insertion at
+every sink at SS (limits 80 ps and 350 ps), and the clock-layer report of
+the hand-off views 115 of 293 trunk nets leaving M6 and M7.
+
+``signoff run signoff/ivory_sch.toml -j 12 --only`` with every group but
+the faults, on commit 4669ad4's flow and run S's build, with the hand-off
+views rebuilt from run S (not committed; views/ holds run N's):
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed, 196 s
+            fail slew/func/SS: 11 pins over; worst u_pick/_06754_/A2 0.1445 ns (at most 0.12), u_pick/_06738_/A2 0.1444 ns (at most 0.12)
+            fail slew/shift/SS: 11 pins over; worst u_pick/_06754_/A2 0.1445 ns (at most 0.12), u_pick/_06738_/A2 0.1444 ns (at most 0.12)
+    FAIL  slack        38 of 39 items passed, 198 s
+            fail setup/func/SS: -0.010528 ns (at least 0), g_bank[1].u_bank/rc_index[0]$_DFF_P_/QN to g_bank[1].u_bank/b3_word[37]$_DFF_P_/D; 11 of 12837 endpoints miss, by 0.06977 ns in all
+    PASS  clocks       16 of 16 items passed, 378 s
+    PASS  drc          3 of 3 items passed, 527 s
+    PASS  lvs          7 of 7 items passed, 235 s
+    PASS  routing      6 of 6 items passed, 583 s
+    OPEN  goals        5 of 6 items passed, 0 s
+    SIGNOFF FAIL ivory_sch (not signed off): 26 passed; failed: slack, electrical; open: goals; not applicable: frozen, antenna, levels; not run: faults, record
+
+The pictures of run S's final database are runs/layout_run_s.png
+(flow/layout_image.py), runs/run_s_route.png and runs/run_s_congestion.png
+(global-route stage).
+
+The data pins over 120 ps were not over it in run N (107.7 ps at most); the
+setup miss lies on the path that has set the repair stage's result since run
+L. Run S is therefore no sign-off candidate, though its clock networks meet
+the 60 ps limit everywhere.
+
+8. Not run
 ==========
 
-No layout of the current flow has been finished or signed off, and the own
-check has not read run N's layout. The repair stage's fallback after
-DRT-1231 has not been replaced: a second detailed route in the same session
-starts from the stopped route's violations.
+The own check has not read run N's layout. The faults group of the sign-off
+command was not run on run S. The repair stage with flow/eco_run.sh has not
+run from its start to its end in one ``make``: in run S its first pass was
+routed and the stage resumed by hand, as above.

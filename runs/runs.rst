@@ -100,4 +100,11 @@ run R, inner target   global route    -4.0          -8.9        +6.0       0    
 run R, inner target   detailed route  -26.9         -417.6      +6.1       0         0      9,698            clock_transition.rst
 run R, inner target   repair pass 1   -28.9         -176.5      -1.8       0         5,306  9,732            clock_transition.rst
 run R, inner target   stopped         n/a           n/a         n/a        0         5,306  n/a              clock_transition.rst
+run S, split side     clock tree      -16.2         -23.0       +4.0       n/a       n/a    9,402            clock_transition.rst
+run S, split side     global route    -12.7         -50.7       +6.2       0         n/a    9,673            clock_transition.rst
+run S, split side     detailed route  -43.9         -694.6      +1.8       0         0      9,673            clock_transition.rst
+run S, split side     repair pass 1   -119.9        -1,942.3    +7.5       0         0      9,692            clock_transition.rst
+run S, split side     repair pass 2   -48.4         -638.0      +7.5       0         0      9,698            clock_transition.rst
+run S, split side     repair stage    -10.5         -69.8       +5.7       0         0      9,701            clock_transition.rst
+run S, split side     GDS             -10.5         -69.8       +5.7       0         0      9,701            clock_transition.rst
 ====================  ==============  ============  ==========  =========  ========  =====  ===============  ==================

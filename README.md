@@ -48,16 +48,20 @@ The SDC limits the transition on clock paths to 60 ps in both modes. The
 sign-off command installed here judges that limit only at the register clock
 pins at TT (51.0 ps in run N), and run N's layout breaks it elsewhere on the
 clock networks (Known issues). The flow of this commit sizes the clock drivers
-against that limit in the tree and repair stages, and
-scripts/clock_transition.tcl reads every pin of both clock networks in each
-mode at each corner. The flow has not yet been laid out to the end in this
-form: run O, the first version, left 8 of 7,897 clock pins over the limit at
-SS but lost setup and hold in its repair stage, run P was stopped on a
-skew fault in the tree stage that commit 2e355ba removes, and run Q of that
-commit was routed globally only, with no clock pin over 60 ps on the global
-routes (59.8 ps at most), 59.2 ps of skew and -2.6 ps of setup
-(runs/clock_transition.rst). No layout of the current flow has been finished
-or signed off.
+against that limit in the tree stage (36 ps at the pins of clock buffers and
+gates, 48 ps at the sinks, on estimated wires) and resizes them in the repair
+stage, and scripts/clock_transition.tcl reads every pin of both clock
+networks in each mode at each corner. Run S, the first finished layout of
+this flow (runs/clock_transition.rst, section 7), reads no clock pin over
+60 ps in either mode at SS, TT or FF (56.8 ps at most, at SS), with 57.9 ps
+of skew and 333.3 ps of insertion. Run S is not signed off: its repair stage
+ended at -10.5 ps of setup at SS (third pipeline stage of bank 1) with 11
+data pins over the 120 ps transition limit at SS (144.5 ps at most, in the
+pick unit), and its first repair pass was routed in a session of its own
+and the stage resumed by hand. `signoff run` without the faults group on
+run S (flow of commit 4669ad4) gave SIGNOFF FAIL: 26 groups passed, slack
+and electrical failed on those two misses, and the goals are open on the
+pending grant rate.
 
 The project's own checks of the finished design in the same `make signoff`
 all passed except the clock-layer rule (pending): scan flush, the four-state
@@ -67,14 +71,15 @@ gates, the equivalence proofs, the floorplan check, the timing models of the
 views, and the failure case of each.
 
 Open: the grant rate with the eligible tenants in one bank (pending), the
-clock-layer rule (pending), the clock transition at every clock pin (Known
-issues), a finished and signed-off layout of the current flow, release 1.0 with its `--release` verdict, the cell
-count (66% over the first estimate at 512 tenants), and the items of Known
-weaknesses.
+clock-layer rule (pending), the clock transition at every clock pin in a
+signed-off layout (Known issues), setup and data transition in the layout of
+the current flow (run S), a signed-off layout of the current flow, release
+1.0 with its `--release` verdict, the cell count (66% over the first
+estimate at 512 tenants), and the items of Known weaknesses.
 
 The layout and sign-off figures below come from run N (RTL of commit 428e235,
-flow of commit 6462917), except where a row names run O (flow of commit
-358aef6); the bench figures come from the commit named in their row.
+flow of commit 6462917), except where a row names run S (flow of commit
+4669ad4); the bench figures come from the commit named in their row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -93,7 +98,10 @@ flow of commit 6462917), except where a row names run O (flow of commit
 | Data transition | 120 ps | no pin over at SS, TT or FF (worst 107.7 ps) | sign-off electrical, run N |
 | Ports behind a buffer | every port | pass | sign-off electrical, run N |
 | Clock transition at register clock pins (TT), port skew (func, SS, `clk_core`) | 60 ps, 62.5 ps | 51.0 ps, 15.0 ps | sign-off clocks, run N |
-| Clock transition at every pin of both clock networks, func and shift, pins over at SS / TT / FF | 60 ps | run N: 108 / 19 / 9 (89.7 ps at SS); run O: 8 / 5 / 5 of 7,897 (116.3 ps at SS) | run N: report on commit 9bf6360 (Known issues); run O: scripts/clock_transition.tcl |
+| Clock transition at every pin of both clock networks, func and shift, pins over at SS / TT / FF | 60 ps | run N: 108 / 19 / 9 (89.7 ps at SS); run S: 0 / 0 / 0 of 7,831 (56.8 / 52.0 / 51.5 ps) | run N: report on commit 9bf6360 (Known issues); run S: scripts/clock_transition.tcl, flow of commit 4669ad4 |
+| Run S: setup / hold, func, SS / FF | 0 ps | -10.5 ps (11 endpoints, bank 1 third stage) / +5.7 ps | sign-off slack, run S, without the faults group |
+| Run S: data transition, SS | 120 ps | 11 pins over, 144.5 ps at most (`u_pick/_06754_/A2`) | sign-off electrical, run S |
+| Run S: clock skew / insertion at every sink, SS | 80 ps / 350 ps | 57.9 ps / 333.3 ps | scripts/clock_skew.tcl, extracted, run S |
 | Clock skew at every sink, SRAM pins included, SS | 80 ps | 54.7 ps | scripts/clock_skew.tcl, extracted, run N |
 | Clock insertion at every sink, SS | 350 ps | 337.0 ps | scripts/clock_skew.tcl, extracted, run N |
 | Clock trunks on M6 and M7, routed | no length below M6 | 102 of 282 trunk nets of both clocks leave M6 and M7 (0.94 um median, 6.75 um at most), pending | scripts/clock_layers.tcl, run N |
@@ -146,25 +154,23 @@ a sign-off command newer than the one installed here. The installed command
 does not judge them, and the project's own check scripts/clock_transition.tcl
 was written after run N's build was gone, so it has not read that layout.
 
-| Item | Figure, run N |
-|---|---|
-| ivory_sch:electrical:slew/func/SS | 108 pins over; worst clk_core_sram_0/Y 89.73 ps, clk_core_sram_6/Y 89.52 ps |
-| ivory_sch:electrical:slew/func/TT | 19 pins over; worst clkbuf_3_6__f_u_bitmap/g_group[5].group_clock/A 73.66 ps |
-| ivory_sch:electrical:slew/func/FF | 9 pins over; worst clkbuf_3_6__f_u_bitmap/g_group[5].group_clock/A 72.19 ps |
-| ivory_sch:electrical:slew/shift/SS | 108 pins over; worst clk_core_sram_0/Y 89.73 ps |
-| ivory_sch:electrical, two further items | not named in the report |
+| Item | Figure, run N | Figure, run S (own check) |
+|---|---|---|
+| ivory_sch:electrical:slew/func/SS | 108 pins over; worst clk_core_sram_0/Y 89.73 ps, clk_core_sram_6/Y 89.52 ps | 0 over; worst 56.8 ps |
+| ivory_sch:electrical:slew/func/TT | 19 pins over; worst clkbuf_3_6__f_u_bitmap/g_group[5].group_clock/A 73.66 ps | 0 over; worst 52.0 ps |
+| ivory_sch:electrical:slew/func/FF | 9 pins over; worst clkbuf_3_6__f_u_bitmap/g_group[5].group_clock/A 72.19 ps | 0 over; worst 51.5 ps |
+| ivory_sch:electrical:slew/shift/SS | 108 pins over; worst clk_core_sram_0/Y 89.73 ps | 0 over; worst 56.8 ps |
+| ivory_sch:electrical, two further items | not named in the report | not known |
 
-Run O, the first layout with the clock drivers sized against the limit, read
-8 / 5 / 5 pins over at SS / TT / FF in each mode with the own check (worst
-116.3 ps, at the input of a leaf buffer of bitmap group 0, whose wire sets
-its transition at every corner), with -14.7 ps of setup at SS and -32.5 ps
-of hold at FF at the end of its repair stage. No layout of the current flow
-has been finished, so each of the items above stays a miss.
+Run S, the layout of the current flow, meets the limit at every clock pin
+in both modes at SS, TT and FF by the own check, but it misses setup by
+10.5 ps and the data transition limit at 11 pins, so it is not signed off,
+and the items above stay listed until a layout that meets them is.
 
 ## Known weaknesses
 
 - Clock trunk layers fail the specification's rule: 102 of 282 trunk nets of both clocks in
-  run N (0.94 um median, 6.75 um at most), 139 of 341 in run L. The guides of both clocks
+  run N (0.94 um median, 6.75 um at most), 115 of 293 in run S, 139 of 341 in run L. The guides of both clocks
   are lifted to M6 and M7, and all 252 pass on the global-route stage of run N, but the
   detailed router leaves the lifted guides for short runs on lower layers even with no other
   net routed (79 of 247 trunk nets in an earlier trial). Three attempts: lifted guides (the
@@ -180,13 +186,22 @@ has been finished, so each of the items above stays a miss.
   pass read -24.2 ps on extracted wires and the second +9.5 ps. The repair sees the nets
   that it changes without wires, and it cannot buffer the rate-class index nets
   (RSZ-0075), so a pass can read some 35 ps better than its extracted result
-  (runs/repair_layout.rst, section 4).
+  (runs/repair_layout.rst, section 4). Run S ended at -10.5 ps on the same path in bank 1,
+  after -43.9 ps on the routed stage and -119.9 ps and -48.4 ps after its first two passes.
 - The views in views/ come from run N's final database and pass `[[rebuilt]]` on the machine
   that built them. A run on another machine builds different ones (probe D of
   runs/clean_run.rst), so after a machine change `make views-update` must be run again.
-- The pin without access point that made the repair stage of run L route the whole block
-  afresh (`u_reg_block/g_counter[0].count[13]`, pin SE, DRT-1231) was not met in run N, but
-  its cause was not found.
+- A repair pass's route can stop on a scan-enable pin without access point (DRT-1231):
+  `u_reg_block/g_counter[0].count[13]` in run L, `u_replenish/g_class[23].entry[13]` in the
+  first pass of runs R and S, although no cell next to it was new or moved in run S. A
+  second route in the same session starts from the stopped route's results (5,306
+  violations left in run R), so flow/eco_run.sh routes that pass in a session of its own
+  with the nets of the pin's cell unrouted, which routed run S's pass to 0 violations. The
+  cause of the missing access point was not found, the wrapper has not yet run a whole
+  repair stage in one `make` (run S's stage was resumed by hand after that step), and a
+  fault case that runs flow/eco.tcl alone keeps the same-session route.
+- Run S left 11 data pins over the 120 ps transition limit at SS (144.5 ps at most, at
+  `u_pick/_06754_/A2`), which its repair passes did not buffer.
 - The routed stage reads -18.2 ps of setup and -0.2 ps of hold before the repair stage in
   run N, -30.2 ps and -22.6 ps in run L and -23.6 ps and -4.9 ps in run G.
 - The grant rate misses one grant per cycle when the eligible tenants lie in one bank: 0.700
