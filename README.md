@@ -61,7 +61,9 @@ pick unit), and its first repair pass was routed in a session of its own
 and the stage resumed by hand. `signoff run` without the faults group on
 run S (flow of commit 4669ad4) gave SIGNOFF FAIL: 26 groups passed, slack
 and electrical failed on those two misses, and the goals are open on the
-pending grant rate.
+pending grant rate. `make signoff-checks` on run S passed every own check
+and failure case except the clock-layer rule (115 of 293 trunk nets leave M6
+and M7, pending).
 
 The project's own checks of the finished design in the same `make signoff`
 all passed except the clock-layer rule (pending): scan flush, the four-state
